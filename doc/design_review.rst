@@ -1,0 +1,88 @@
+Design review of the tile plan
+==============================
+
+The plan was checked before design work by working concrete cases through it: ordinary block traffic, limits and mode changes, and the timing, area and clock budgets. Each finding below has a failing case, the change made to the plan, and the test or run that covers it. Test names are runs of the top-level testbench (``+test=NAME``) unless stated otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Block n+1 reads ``H(5)`` for its build while block n equalizes. A new ``H(5)`` arrives and is written. Block n+1 then writes its filter, built from the old matrix, over the new one, and every later block on index 5 uses a stale filter without a flag.
+     - high
+     - A generation bit for each index. A write-back whose matrix was replaced after the build read it is dropped and sets ``ERR.WB_DROP``.
+     - ``+test=hupdate``
+   * - R2
+     - The 128-cycle build counted only multiplier issue cycles. With broadcast, drain and register-file write it is 44 + 4P cycles, so P = 22 gives 260 cycles a block (98.5 M vectors/s).
+     - medium
+     - P at most 21 for the rate (20 planned). The reciprocal unit accepts one input a cycle, so the gain reciprocals hide under the W phase.
+     - ``+test=workload``: ``mmse_block_cycles`` at most 256 and ``pivot_cycles`` at most 21
+   * - R3
+     - One valid bit cannot say whether an index holds ``H`` or a filter. After a core reset alone, or an MRC or SIC block on an index that holds an MMSE filter, the tile builds from ``W`` or uses the wrong gains.
+     - high
+     - A state for each index (empty, channel, filter), cleared by the core reset. Only linear MMSE writes back. A block whose mode does not fit the state gives zero LLRs in a full packet and sets ``ERR.STATE``.
+     - ``+test=states``
+   * - R4
+     - With two multipliers an element equalizes in 64 cycles, but a two-lane LLR unit writing one 64-bit word a cycle still needs 128, so the extra multipliers do no work.
+     - medium
+     - The LLR lanes and the LLR write width scale with ``MULTS_PER_PE``, with a symbol buffer before the LLR unit.
+     - trial synthesis record of the parameter choice in runs/
+   * - R5
+     - The kit's model of ``fakeram_256x64`` ORs each write into the stored word, so the first matrix reads back X and later ones read old OR new.
+     - medium
+     - The project's own overwrite models of both macros, with read data one cycle after the read.
+     - ``tb/sram_model_tb.sv``
+   * - R6
+     - The output stalls with ``llr_axis_tvalid`` high and the output unit's clock gate closed. A core reset then leaves the gated flops unreset, and a stale beat leaves after the reset. Gated flops also stay X after power-up.
+     - high
+     - Every clock gate opens while its domain is in reset, and the internal reset lasts at least two cycles.
+     - ``+test=backpressure``; four-state simulation of the control outputs after reset
+   * - R7
+     - The block exponent of ``H(3)`` has no storage once seven other matrices arrive before block 3 is built, so 16 to 256-QAM LLRs are mis-scaled.
+     - medium
+     - The gain word of each index holds four 14-bit gains and the 8-bit exponent, rewritten with the filter's exponent at write-back.
+     - ``+test=exponents``
+   * - R8
+     - Firmware holds ``rst_n`` low and writes N0 over APB. The core never acknowledges, ``apb_pready`` stays low and the bus hangs.
+     - medium
+     - The core reset status is synchronised into ``pclk``. Such accesses complete with ``apb_pslverr`` and no effect, and set a sticky flag.
+     - ``+test=core_reset``
+   * - R9
+     - Sixteen elements need about 6,600 um2 of cells, 70% of a 106 um array band before buffers, so the array spreads into its neighbours and the bus-length claim fails.
+     - high
+     - An array band of about 130 um for about 60% local density. The channel-memory row starts at the west edge and the configuration memory moves under it.
+     - placement run record in runs/: band density and bus lengths
+   * - R10
+     - An SRAM clock pin (25 fF) hung on a leaf after the tree raises its slew from 27 to 81 ps and leaves 958 SRAM inputs with an unknown clock arrival for hold.
+     - high
+     - SRAM clock pins are tree sinks from the start, each on its own leaf driver, balanced with the flops.
+     - clock tree run record: SRAM arrival against the flops, clock slew
+   * - R11
+     - Port skid registers behind unit clock gates and a west-fed trunk give about 84 ps of skew, and about 40 ps between the strip's ends at the fast corner, against a 30 ps port window.
+     - medium
+     - Port registers are not gated. The stem runs to the centre before the trunk splits, and every gated net gets its own tree. The window is checked at SS and FF.
+     - clock tree run record: port-register arrival window at SS and FF
+   * - R12
+     - AO322 has seven inputs and an integer drive, so a name-based list keeps it and the cell report passes on a wrong list.
+     - medium
+     - The cell-list script counts input pins from Liberty.
+     - cell-list test on a netlist that uses AO322
+   * - R13
+     - An outline sized at 53% before the scan swap starts at 55% after it, and a reset gate on every flop adds up to 10,000 instances.
+     - medium
+     - The outline is sized from the scan-swapped netlist, and only control state is reset.
+     - trial synthesis cell count and utilization record in runs/
+
+Lesser points, also taken into the plan:
+
+- ``apb_pready`` is low while the APB domain is in reset, so a transfer started in the first cycle after ``presetn`` rises waits (``+test=apb_reset``).
+- A core reset cuts an ``llr_axis`` packet without ``tlast``, and the interface document states how the decoder must treat it (``+test=backpressure``).
+- An APB access to the configuration memory waits for the sequencer's block boundary (``+test=workload`` loads the memory while idle; ``+test=apb_reset`` reads it back during traffic).
+- Reads of the vector store win over writes, with ``y_axis_tready`` low in that cycle (every run with back-to-back blocks).
+- The power grid needs M7 straps to join M6 to the M8 and M9 mesh (power grid script).
+- Static IR drop is analysed from feed points on a 50 um grid, not from whole straps (sign-off configuration).
