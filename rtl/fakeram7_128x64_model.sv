@@ -1,0 +1,25 @@
+// simulation model of the kit macro, which has no behavioural model of its own
+// the module carries the macro's name, so it cannot match the file name
+/* verilator lint_off DECLFILENAME */
+module fakeram7_128x64 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [6:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] mem [128];
+
+  // rd_out changes only on a read, so a write or an idle cycle leaves the last read word
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
