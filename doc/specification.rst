@@ -603,4 +603,116 @@ MRC runs the same steps with a diagonal Gram matrix. Ordered MMSE-SIC adds, per 
 LLR computation
 ---------------
 
-This section is written with the LLR unit.
+The LLR unit ``mdet_llr`` turns every equalized symbol of a block into ``Q`` max-log LLRs, one complex symbol a cycle, and writes them into the output buffers of ``mdet_lout`` as whole 64-bit words. Each real dimension of a symbol carries ``k = Q/2`` bits and is handled alone, I and Q side by side. The computation below is exact integer arithmetic, and the reference model (``model/llr.py``) follows it bit for bit.
+
+Max-log value
+~~~~~~~~~~~~~
+
+The constellations are the unit-energy ones of 3GPP TS 38.211 (NR, Physical channels and modulation, section 5.1). In one dimension the points are ``p d`` for odd integers ``p`` between ``-(M-1)`` and ``M-1``, with ``M = 2^k`` and the grid step ``d`` of the table below. A received value ``x`` is ``u = x / d`` in grid units. For bit ``b`` of the dimension the unit computes
+
+   LLR_b = SINR d^2 (min over p with b = 1 of (u - p)^2  -  min over p with b = 0 of (u - p)^2) 2^(LLR_SHIFT - 3),
+
+rounded to the nearest integer and saturated to -127..127, so that a positive value says the bit is more likely 0. ``SINR`` is the gain of the symbol's row (linear modes) or stage (ordered MMSE-SIC), ``m 2^(x - 12)`` for a gain word ``{x[3:0], m[9:0]}``.
+
+For the Gray mapping this difference of squares is a product of two simple terms. Let ``p`` be the point nearest to ``u`` and ``q`` the point nearest to ``p`` whose bit ``b`` differs, and let ``n = |p - q| / 2``. Then the magnitude is ``4 n (rho + n - 1)``, where ``rho`` is the distance from ``u`` to the edge of the decision cell of ``p`` that faces ``q`` (0 to 2 inside the constellation, more beyond its outer points). The unit computes ``rho`` scaled by the gain and ``n`` from a table.
+
+.. list-table:: Constants by modulation
+   :header-rows: 1
+
+   * - ``mod``
+     - ``Q``
+     - ``d^2``
+     - thresholds ``T(t) = round(2 t d 2^14)``, ``t = 1 .. M/2``
+     - ``D12 = round(d 2^(12 + mod))``
+     - ``DSQ = round(d^2 2^(13 + 2 mod))``
+   * - 0
+     - 2
+     - 1/2
+     - 23170
+     - 2896
+     - 4096
+   * - 1
+     - 4
+     - 1/10
+     - 10362, 20724
+     - 2591
+     - 3277
+   * - 2
+     - 6
+     - 1/42
+     - 5056, 10112, 15169, 20225
+     - 2528
+     - 3121
+   * - 3
+     - 8
+     - 1/170
+     - 2513, 5026, 7540, 10053, 12566, 15079, 17592, 20106
+     - 2513
+     - 3084
+
+Fixed-point steps
+~~~~~~~~~~~~~~~~~
+
+A symbol enters as ``X``, a signed value in units of 2^-14 (8 times the 16-bit symbol part in the linear modes, the cancelled value ``z'`` in ordered MMSE-SIC). With the gain word ``{x, m}`` of the symbol's row and ``s = LLR_SHIFT`` sampled at the block's start, the steps for one dimension are:
+
+#. The gain gives the scale ``K = floor(m D12 / 2^9)``, the shift ``h = 24 + mod - x - s`` (2 to 27) and the grid term ``G = min(4096, floor(m DSQ 2^(x + s - 20 - 2 mod)))``.
+#. The value is folded to ``a = |X|``, with ``neg = 1`` when ``X < 0``.
+#. The slicer sets ``t`` to the number of thresholds ``T(1) .. T(M/2 - 1)`` that are at most ``a``. The nearest point is ``p = 2t + 1`` with the sign of ``X``, positive for ``X = 0``.
+#. The distances to the two edges of the decision cell are ``r_down = a - T(t)``, with ``T(0) = 0``, and ``r_up = max(0, T(t + 1) - a)``.
+#. Scaled by the gain they become ``eta_down = min(8192, floor(K r_down / 2^h))`` and ``eta_up = min(8192, floor(K r_up / 2^h))``, in units of 2^-8 of an output step.
+#. For each bit ``j`` of the dimension, the hard bit ``c``, the side and ``n`` come from ``t``. For ``j = 0``: ``c = neg``, side down, ``n = t + 1``. For ``j >= 1``, with ``e = k - 1 - j`` and ``l = t mod 2^e``: when bit ``e`` of ``t`` is 1 the side is down and ``n = l + 1``, otherwise the side is up and ``n = 2^e - l``. The hard bit is bit ``k - 2`` of ``t`` for ``j = 1`` and the inverse of (bit ``e`` XOR bit ``e + 1``) of ``t`` for ``j >= 2``.
+#. The magnitude is ``L = min(127, floor((n (eta + (n - 1) G) + 32) / 64))`` with the ``eta`` of the bit's side, and the LLR is ``-L`` when ``c = 1``, else ``L``.
+
+The LLRs of a symbol are ordered ``b0, b1, ..., b(Q-1)``, where ``b(2j)`` is bit ``j`` of I and ``b(2j+1)`` bit ``j`` of Q.
+
+The clamps at 8192 and 4096 change no output, because any term at its clamp already saturates the LLR. Per bit, the integer result differs from the rounded real-valued formula above only through the rounding of ``d`` and the truncations of steps 1 and 5.
+
+Ordered MMSE-SIC
+~~~~~~~~~~~~~~~~
+
+Pass ``m`` of a block delivers 32 vectors, of which the unit takes row ``m``, the equalized symbol ``r'`` of stage ``m``. It removes the symbols already decided for the same vector in stages ``l < m``:
+
+   A = sum over l < m of b'(m, l) P_l,      z' = sat(8 r' - floor((A D12 + 2^(8 + mod)) / 2^(9 + mod)))
+
+``P_l`` is the complex odd-integer point ``p_I + j p_Q`` decided at stage ``l``, ``b'(m, l)`` the coefficient in the symbol format, ``A`` is computed exactly, and the saturation is to ``-2^18 .. 2^18 - 1``. ``z'`` then goes through the steps above as ``X``. Its nearest point is the decision of stage ``m`` and is kept in a store of 32 entries, one for each vector, with the decisions of stages 0 to 2 (``neg`` and ``t``, 4 bits for each dimension). The LLRs of stage ``m`` use the gain word of row ``m`` and belong to stream ``order[m]``. Pass 0 cancels nothing.
+
+The store is a ring of 32 records that advances by one record each time a decision is written, so vectors must come in order, 32 to a pass. The record of a new vector is read past the vectors still between cancellation and slicing (at most three).
+
+Packing and buffer writes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+LLRs are stored stream-major, as the packet carries them. The ``Q`` bytes of the symbol of stream ``s`` and vector ``v`` take stream bytes ``vQ`` to ``vQ + Q - 1``, and stream byte ``i`` lies in word ``4Q s + floor(i / 8)``, byte ``i mod 8``. Four partial words, one for each stream, hold the bytes of a word that is not yet full, and a word is written with ``lb_we`` in the cycle after it fills. Every stream of a block ends on a word boundary, so no word is written twice or in part.
+
+``lb_done``, with ``lb_mod``, is asserted in the same cycle as the block's last ``lb_we``. A write in the cycle of ``lb_done`` therefore belongs to the block that ``lb_done`` completes. A zero-LLR block writes nothing and gives ``lb_done`` with ``lb_zero`` once every earlier block has given its own.
+
+Block hand-over and timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The unit holds up to two blocks, from ``blk_start`` to ``lb_done``. In the ``blk_start`` cycle it samples ``blk_zero``, ``blk_mode``, ``blk_mod``, ``llr_shift``, ``gains`` and ``order``. ``bcoef`` is read while the block's SIC symbols are cancelled. ``llr_ready`` is high when all of the following hold:
+
+* fewer than two blocks are held,
+* fewer than three packets are counted from ``blk_start`` until their last beat leaves (``ev_blocks_done`` from ``mdet_lout``), because the output unit has three buffers,
+* no SIC block is still cancelling,
+* ``lb_ready`` is high.
+
+A ``blk_start`` is given only while ``llr_ready`` is high. The sequencer keeps the parameters until its next ``blk_start``, which by the third condition comes after the last use of ``bcoef``. A linear block's parameters are no longer needed after its ``blk_start``, so the next block can start while the previous one still drains. With vectors every four cycles, the unit then keeps up with linear blocks that follow each other every 128 cycles.
+
+.. list-table:: Cycle behaviour (vector accepted with ``sym_valid`` in cycle C)
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - symbols of rows 0 to 3 of a linear vector enter the pipeline
+     - C to C + 3
+   * - a word completed by row ``r`` of a linear vector is written
+     - C + 10 + r
+   * - ``lb_done`` of a linear block, with its last word
+     - C + 13 after its last vector
+   * - decision of an SIC symbol stored
+     - C + 14
+   * - a word completed by an SIC symbol is written
+     - C + 21
+
+The first ``sym_valid`` of a block comes at least one cycle after its ``blk_start``, and vectors come at least four cycles apart. ``sym_last`` and ``sym_pass`` must agree with the unit's own count of vectors and passes, which assertions check.
+
+The datapath registers are clocked through one ``mdet_clock_gate`` that is enabled while a block is held, in the cycle of ``blk_start`` and during reset. The decision store has a gate of its own, enabled when a decision is written. Control registers run on the free clock and are the only ones reset.
