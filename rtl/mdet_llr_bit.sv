@@ -2,38 +2,30 @@ module mdet_llr_bit #(
   parameter int N_WIDTH = 4
 ) (
   input  logic               clk,
-  input  logic [13:0]        s6_eta_down,
-  input  logic [13:0]        s6_eta_up,
-  input  logic [12:0]        s6_gain,
-  input  logic [N_WIDTH-1:0] s6_n,
-  input  logic [4:0]         s6_pairs,
-  input  logic               s6_down,
-  input  logic               s6_hard,
-  output logic [7:0]         s8_llr
+  input  logic [13:0]        eta_down,
+  input  logic [13:0]        eta_up,
+  input  logic [12:0]        grid,
+  input  logic [N_WIDTH-1:0] n,
+  input  logic               down,
+  input  logic               hard,
+  output logic [7:0]         llr
 );
 
-  // n times the distance term, n (n - 1) times the grid step
-  logic [16:0] s7_near;
-  logic [18:0] s7_far;
-  logic        s7_hard;
-
-  always_ff @(posedge clk) begin
-    s7_near <= {3'd0, s6_down ? s6_eta_down : s6_eta_up} * 17'(s6_n);
-    s7_far <= {{5'd0, s6_gain} * {13'd0, s6_pairs}, 1'b0};
-    s7_hard <= s6_hard;
-  end
-
-  // times 4, round to the output unit, saturate, sign
+  // n eta + n (n - 1) G, rounded to the output step and saturated
+  logic [13:0] eta;
+  logic [5:0]  n_pairs;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [19:0] rounded;
+  logic [19:0] sum;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [6:0]  magnitude;
 
-  assign rounded = {3'd0, s7_near} + {1'b0, s7_far} + 20'd32;
-  assign magnitude = (rounded[19:13] != 7'd0) ? 7'd127 : rounded[12:6];
+  assign eta = down ? eta_down : eta_up;
+  assign n_pairs = 6'(n) * (6'(n) - 6'd1);
+  assign sum = 20'(eta) * 20'(n) + 20'(grid) * 20'(n_pairs) + 20'd32;
+  assign magnitude = (sum[19:13] != 7'd0) ? 7'd127 : sum[12:6];
 
   always_ff @(posedge clk) begin
-    s8_llr <= s7_hard ? -{1'b0, magnitude} : {1'b0, magnitude};
+    llr <= hard ? -{1'b0, magnitude} : {1'b0, magnitude};
   end
 
 endmodule
