@@ -32,7 +32,7 @@ Number formats
      - 18-bit signed I and Q mantissa, one 7-bit signed exponent ``x`` (-64 to 63)
      - ``(I, Q) 2^x``
    * - accumulator
-     - 40-bit signed per part
+     - 36-bit signed per part
      - with an exponent held beside it
    * - noise operand
      - ``(v, j)``, ``v`` 17-bit unsigned, ``j`` 0 to 16
@@ -177,12 +177,16 @@ The mantissa width follows from the 18x18 multipliers. Floating point per elemen
 Array
 -----
 
-The array holds 16 elements ``u_pe_<r>_<c>`` (module ``mdet_pe``, generate blocks ``g_row[r].g_col[c]``), four row broadcast buses, four column broadcast buses, a scalar bus, the channel word register, the vector register, the exponent logic and four row adders. Each element and each row adder sits behind its own ``mdet_clock_gate``. The buses follow FLEXDET, section IV: row bus ``i`` reaches the elements of row ``i`` and column bus ``j`` those of column ``j``. Every bus is driven from a registered source (an element's output register, the channel word register, the vector register or the reciprocal's output register) and captured in a register in every element, one registered hop.
+The array holds 16 elements ``u_pe_<r>_<c>`` (module ``mdet_pe``, generate blocks ``g_row[r].g_col[c]``), four row broadcast buses, four column broadcast buses, a scalar bus, the channel word register, the vector register, the exponent logic and four row adders. Each element and each row adder sits behind its own ``mdet_clock_gate``. The buses follow FLEXDET, section IV: row bus ``i`` reaches the elements of row ``i`` and column bus ``j`` those of column ``j``. Every bus is driven from a registered source (an element's output register, the channel word register, the vector register or the reciprocal's output register) and captured once, in a bus register of the array that all elements of the row or column read, so each bus is one registered hop. The element controls are registered with the buses and reach the elements decoded (the operation one-hot, the pivot index as one bit for each row and column). The bus and control registers sit behind one more ``mdet_clock_gate``. Each row adder sums the low 28 bits of its row's accumulators, which hold every product of a 12-bit filter entry and a 12-bit vector or channel entry exactly, and has one multiplier and one output rounding, used for the real part and then for the imaginary part.
 
 Element
 ~~~~~~~
 
-An element holds the matrix element ``A`` (mantissa pair and exponent), the temporary ``T``, the filter entry ``F`` (12-bit pair), the bus source register ``OUT`` and, on the diagonal, ``Q``. Its datapath has ``MULTS_PER_PE`` real 18x18 multipliers, each split at bit 9 of its second operand into two 18x9 products in the first stage and added in the second, and a complex accumulator of 40 bits per part. A complex product takes four multiplier cycles: real times real and imaginary times imaginary into the real part, the cross products into the imaginary part. The normalization takes two stages: the leading bit of the accumulator, then the rounding shift.
+An element holds the matrix element ``A`` (mantissa pair and exponent), the filter entry ``F`` (12-bit pair), the bus source register ``OUT`` and, on the diagonal, ``Q``. The temporary ``T`` of a pivot step is kept in ``OUT`` of the elements off row and column ``k``, whose ``OUT`` no bus reads during the step. Everywhere else ``OUT`` equals ``A`` from the end of a step until the filter alignment, so the multiplier takes its ``A`` operand from ``OUT``.
+
+The datapath has ``MULTS_PER_PE`` real 18x18 multipliers, each forming its product in one stage from the bus and local registers. In the second stage the product passes a right shifter, which aligns it in the pivot update, and is added to a complex accumulator of 36 bits per part. With one multiplier, one adder serves both parts. The pivot update loads the aligned ``A`` through the same shifter, the real part in the cycle after ``pe_load`` and the imaginary part in the next. A complex product takes four multiplier cycles: real times real and imaginary times imaginary into the real part, the cross products into the imaginary part. A term reaches the accumulator two cycles after its controls leave the sequencer.
+
+The normalization takes two stages. The first finds the leading bit of both parts in one search on the OR of their magnitudes, the second rounds each part through its own shifter. The same two shifters align ``A`` to the row exponent into ``OUT``. Every shift leaves at most 18 magnitude bits before rounding (by construction in a normalization, bounded by the row exponent for the filter, and right shifts only for the alignment), so each shifter keeps a 20-bit window of its result.
 
 The element operations (``pe_kind``) are:
 
@@ -242,7 +246,7 @@ Ports of ``mdet_array``
    * - ``pe_mac``, ``pe_kind``, ``pe_part``, ``pe_clear``, ``pe_load``, ``pe_norm``, ``pe_dest``, ``pe_align``, ``pe_restore``, ``pe_fload``, ``pe_k``, ``pe_m``
      - in
      - 1, 3, 2, 1, 1, 1, 3, 1, 1, 2, 2, 2
-     - element controls, registered in every element
+     - element controls, registered once in the array
    * - ``row_source``, ``col_source``, ``bus_index``, ``col_zero``
      - in
      - 2, 3, 2, 1
@@ -559,8 +563,11 @@ Cycle 1 is the cycle in which the pivot is in ``OUT(k, k)`` and leaves for the r
    * - 10
      - ``T`` available
      - ``(M, delta)`` in the output register, on the scalar bus
-   * - 11, 12
-     - ``M`` in every element; real and imaginary update products issued, accumulator loaded with the aligned ``A``
+   * - 11
+     - ``M`` in every element; accumulator real part loaded with the aligned ``A``
+     -
+   * - 12, 13
+     - accumulator imaginary part loaded; real and imaginary update products issued
      -
    * - 15, 16
      - accumulator complete, normalized into ``A`` and ``OUT``
@@ -676,26 +683,25 @@ Pass ``m`` of a block delivers 32 vectors, of which the unit takes row ``m``, th
 
 ``P_l`` is the complex odd-integer point ``p_I + j p_Q`` decided at stage ``l``, ``b'(m, l)`` the coefficient in the symbol format, ``A`` is computed exactly, and the saturation is to ``-2^18 .. 2^18 - 1``. ``z'`` then goes through the steps above as ``X``. Its nearest point is the decision of stage ``m`` and is kept in a store of 32 entries, one for each vector, with the decisions of stages 0 to 2 (``neg`` and ``t``, 4 bits for each dimension). The LLRs of stage ``m`` use the gain word of row ``m`` and belong to stream ``order[m]``. Pass 0 cancels nothing.
 
-The store is a ring of 32 records that advances by one record each time a decision is written, so vectors must come in order, 32 to a pass. The record of a new vector is read past the vectors still between cancellation and slicing (at most three).
+The store is a ring of 32 records that advances by one record each time a decision is written, so vectors must come in order, 32 to a pass. The record of a new vector is read past the vectors still between cancellation and slicing (at most two).
 
 Packing and buffer writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 LLRs are stored stream-major, as the packet carries them. The ``Q`` bytes of the symbol of stream ``s`` and vector ``v`` take stream bytes ``vQ`` to ``vQ + Q - 1``, and stream byte ``i`` lies in word ``4Q s + floor(i / 8)``, byte ``i mod 8``. Four partial words, one for each stream, hold the bytes of a word that is not yet full, and a word is written with ``lb_we`` in the cycle after it fills. Every stream of a block ends on a word boundary, so no word is written twice or in part.
 
-``lb_done``, with ``lb_mod``, is asserted in the same cycle as the block's last ``lb_we``. A write in the cycle of ``lb_done`` therefore belongs to the block that ``lb_done`` completes. A zero-LLR block writes nothing and gives ``lb_done`` with ``lb_zero`` once every earlier block has given its own.
+``lb_done``, with ``lb_mod``, is asserted in the same cycle as the block's last ``lb_we``. A write in the cycle of ``lb_done`` therefore belongs to the block that ``lb_done`` completes. A zero-LLR block writes nothing and gives ``lb_done`` with ``lb_zero`` two cycles after its ``blk_start``.
 
 Block hand-over and timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The unit holds up to two blocks, from ``blk_start`` to ``lb_done``. In the ``blk_start`` cycle it samples ``blk_zero``, ``blk_mode``, ``blk_mod``, ``llr_shift``, ``gains`` and ``order``. ``bcoef`` is read while the block's SIC symbols are cancelled. ``llr_ready`` is high when all of the following hold:
+The unit holds one block at a time, from ``blk_start`` to ``lb_done``. In the ``blk_start`` cycle it samples ``blk_zero``, ``blk_mode``, ``blk_mod``, ``llr_shift``, ``gains`` and ``order``, and it keeps them for the whole block. ``bcoef`` is read while the block's SIC symbols are cancelled. ``llr_ready`` is high when all of the following hold:
 
-* fewer than two blocks are held,
-* fewer than three packets are counted from ``blk_start`` until their last beat leaves (``ev_blocks_done`` from ``mdet_lout``), because the output unit has three buffers,
-* no SIC block is still cancelling,
+* no block is held,
+* fewer than three packets are counted from ``lb_done`` until their last beat leaves (``ev_blocks_done`` from ``mdet_lout``), because the output unit has three buffers,
 * ``lb_ready`` is high.
 
-A ``blk_start`` is given only while ``llr_ready`` is high. The sequencer keeps the parameters until its next ``blk_start``, which by the third condition comes after the last use of ``bcoef``. A linear block's parameters are no longer needed after its ``blk_start``, so the next block can start while the previous one still drains. With vectors every four cycles, the unit then keeps up with linear blocks that follow each other every 128 cycles.
+A ``blk_start`` is given only while ``llr_ready`` is high. The sequencer keeps the parameters until its next ``blk_start``, which by the first condition comes after the last use of ``bcoef``. The next block can start in the cycle of ``lb_done``, 10 cycles after the last vector of a linear block. In the linear MMSE schedule the filter build of the next block lies between two blocks' vectors, so the unit never holds up the sequencer there.
 
 .. list-table:: Cycle behaviour (vector accepted with ``sym_valid`` in cycle C)
    :header-rows: 1
@@ -705,14 +711,14 @@ A ``blk_start`` is given only while ``llr_ready`` is high. The sequencer keeps t
    * - symbols of rows 0 to 3 of a linear vector enter the pipeline
      - C to C + 3
    * - a word completed by row ``r`` of a linear vector is written
-     - C + 10 + r
+     - C + 7 + r
    * - ``lb_done`` of a linear block, with its last word
-     - C + 13 after its last vector
+     - C + 10 after its last vector
    * - decision of an SIC symbol stored
-     - C + 14
+     - C + 9
    * - a word completed by an SIC symbol is written
-     - C + 21
+     - C + 14
 
-The first ``sym_valid`` of a block comes at least one cycle after its ``blk_start``, and vectors come at least four cycles apart. ``sym_last`` and ``sym_pass`` must agree with the unit's own count of vectors and passes, which assertions check.
+The first ``sym_valid`` of a block comes at least one cycle after its ``blk_start``, and vectors come at least four cycles apart. In ordered MMSE-SIC the unit cancels and slices the row that ``sym_pass`` names. ``sym_last`` and ``sym_pass`` must agree with the unit's own count of vectors and passes, which assertions check.
 
 The datapath registers are clocked through one ``mdet_clock_gate`` that is enabled while a block is held, in the cycle of ``blk_start`` and during reset. The decision store has a gate of its own, enabled when a decision is written. Control registers run on the free clock and are the only ones reset.
