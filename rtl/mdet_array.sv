@@ -94,8 +94,8 @@ module mdet_array #(
     return {{6{entry[23]}}, entry[23:12], {6{entry[11]}}, entry[11:0]};
   endfunction
 
-  function automatic logic [23:0] h_entry(input logic [1:0] r, input logic [1:0] c);
-    return h_q[24 * (4 * int'(r) + int'(c)) +: 24];
+  function automatic logic [23:0] h_entry(input logic [383:0] word, input logic [1:0] r, input logic [1:0] c);
+    return word[24 * (4 * int'(r) + int'(c)) +: 24];
   endfunction
 
   // element outputs
@@ -105,12 +105,12 @@ module mdet_array #(
   logic [17:0] a_real [4][4];
   logic [17:0] pe_q_m [4][4];
   logic [6:0]  pe_q_x [4][4];
-  logic [39:0] acc_re [4][4];
-  logic [39:0] acc_im [4][4];
+  logic [35:0] acc_re [4][4];
+  logic [35:0] acc_im [4][4];
   logic [23:0] f [4][4];
   logic [15:0] written;
 
-  // row and column broadcast buses, registered in each element
+  // row and column broadcast buses
   logic [35:0] row_bus_m [4];
   logic [6:0]  row_bus_x [4];
   logic [35:0] col_bus_m [4];
@@ -124,7 +124,7 @@ module mdet_array #(
           row_bus_x[i] = out_x[i][bus_index];
         end
         ROW_H: begin
-          row_bus_m[i] = widen(h_entry(bus_index, 2'(i)));
+          row_bus_m[i] = widen(h_entry(h_q, bus_index, 2'(i)));
           row_bus_x[i] = H_EXP;
         end
         default: begin
@@ -141,10 +141,10 @@ module mdet_array #(
           col_bus_x[j] = out_x[bus_index][j];
         end
         COL_H_ROW: begin
-          col_bus_m[j] = widen(h_entry(bus_index, 2'(j)));
+          col_bus_m[j] = widen(h_entry(h_q, bus_index, 2'(j)));
         end
         COL_H_COLUMN: begin
-          col_bus_m[j] = col_zero ? 36'd0 : widen(h_entry(2'(j), bus_index));
+          col_bus_m[j] = col_zero ? 36'd0 : widen(h_entry(h_q, 2'(j), bus_index));
         end
         COL_Y: begin
           col_bus_m[j] = widen(y_q[24 * j +: 24]);
@@ -159,6 +159,70 @@ module mdet_array #(
   // scalar bus: noise operand from the sequencer or the reciprocal
   wire [16:0] scalar_mant = p_from_recip ? recip_mant : p_mant;
   wire [4:0]  scalar_delta = p_from_recip ? recip_delta : p_delta;
+
+  // bus and control registers, one set for all elements
+  logic        bus_clk;
+  logic        ctl_mac;
+  logic [7:0]  ctl_kind;
+  logic [1:0]  ctl_part;
+  logic        ctl_clear;
+  logic        ctl_load;
+  logic        ctl_norm;
+  logic [2:0]  ctl_dest;
+  logic        ctl_align;
+  logic        ctl_restore;
+  logic        ctl_fload;
+  logic [3:0]  ctl_fmove;
+  logic [3:0]  ctl_pivot;
+  logic [35:0] row_m_q [4];
+  logic [6:0]  row_x_q [4];
+  logic [35:0] col_m_q [4];
+  logic [6:0]  col_x_q [4];
+  logic [16:0] scalar_mant_q;
+  logic [4:0]  scalar_delta_q;
+
+  mdet_clock_gate u_bus_gate (
+    .clk(clk),
+    .en(enable || rst),
+    .test_en(test_en),
+    .gclk(bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
+    if (rst) begin
+      ctl_mac <= 1'b0;
+      ctl_load <= 1'b0;
+      ctl_norm <= 1'b0;
+      ctl_align <= 1'b0;
+      ctl_restore <= 1'b0;
+      ctl_fload <= 1'b0;
+      ctl_fmove <= '0;
+    end else begin
+      ctl_mac <= pe_mac;
+      ctl_load <= pe_load;
+      ctl_norm <= pe_norm;
+      ctl_align <= pe_align;
+      ctl_restore <= pe_restore;
+      ctl_fload <= (pe_fload == 2'd1);
+      ctl_fmove <= (pe_fload == 2'd2) ? 4'(1 << pe_m) : 4'd0;
+    end
+  end
+
+  always_ff @(posedge bus_clk) begin
+    ctl_kind <= 8'(1 << pe_kind);
+    ctl_part <= pe_part;
+    ctl_clear <= pe_clear;
+    ctl_dest <= pe_dest;
+    ctl_pivot <= 4'(1 << pe_k);
+    for (int i = 0; i < 4; i++) begin
+      row_m_q[i] <= row_bus_m[i];
+      row_x_q[i] <= row_bus_x[i];
+      col_m_q[i] <= col_bus_m[i];
+      col_x_q[i] <= col_bus_x[i];
+    end
+    scalar_mant_q <= scalar_mant;
+    scalar_delta_q <= scalar_delta;
+  end
 
   // largest exponent of each row over the selected columns
   logic [6:0] row_exponent [4];
@@ -184,11 +248,11 @@ module mdet_array #(
   end
 
   // leading bit of each row's accumulators, then the filter exponent
-  function automatic logic [5:0] magnitude(input logic [39:0] bits);
-    magnitude = 6'd0;
-    for (int b = 0; b < 40; b++) begin
+  function automatic logic [5:0] bit_length(input logic [35:0] bits);
+    bit_length = 6'd0;
+    for (int b = 0; b < 36; b++) begin
       if (bits[b]) begin
-        magnitude = 6'(b + 1);
+        bit_length = 6'(b + 1);
       end
     end
   endfunction
@@ -198,16 +262,16 @@ module mdet_array #(
   logic [3:0] lead_rows_q;
   logic       lead_valid;
 
-  logic [39:0] row_bits [4];
+  logic [35:0] row_bits [4];
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       row_bits[i] = '0;
       for (int j = 0; j < 4; j++) begin
-        row_bits[i] = row_bits[i] | (acc_re[i][j] ^ {40{acc_re[i][j][39]}});
-        row_bits[i] = row_bits[i] | (acc_im[i][j] ^ {40{acc_im[i][j][39]}});
+        row_bits[i] = row_bits[i] | (acc_re[i][j] ^ {36{acc_re[i][j][35]}});
+        row_bits[i] = row_bits[i] | (acc_im[i][j] ^ {36{acc_im[i][j][35]}});
       end
-      row_lead[i] = magnitude(row_bits[i]);
+      row_lead[i] = bit_length(row_bits[i]);
     end
   end
 
@@ -230,27 +294,44 @@ module mdet_array #(
 
   logic signed [7:0] top;
   logic              top_found;
+  logic signed [7:0] row_top [4];
 
   always_comb begin
     top = -8'sd128;
     top_found = 1'b0;
     for (int i = 0; i < 4; i++) begin
+      row_top[i] = 8'($signed({2'b00, lead_q[i]})) + 8'($signed(row_exponent[i])) - 8'sd11;
       if (lead_rows_q[i] && lead_q[i] != 6'd0) begin
-        if (!top_found || 8'($signed({2'b00, lead_q[i]})) + 8'($signed(row_exponent[i])) - 8'sd11 > top) begin
-          top = 8'($signed({2'b00, lead_q[i]})) + 8'($signed(row_exponent[i])) - 8'sd11;
+        if (!top_found || row_top[i] > top) begin
+          top = row_top[i];
         end
         top_found = 1'b1;
       end
     end
   end
 
+  // a shift past 36 rounds every entry to zero, and a row in use never needs a left shift
+  // beyond 11, so the shift is clamped to the range of the element's shifter
   logic [6:0] filter_shift [4];
+  logic signed [8:0] row_gap [4];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      row_gap[i] = 9'(top) - 9'($signed(row_exponent[i]));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (lead_valid) begin
       filter_top <= top;
       for (int i = 0; i < 4; i++) begin
-        filter_shift[i] <= top_found ? 7'(top - 8'($signed(row_exponent[i]))) : 7'sd40;
+        if (!top_found || row_gap[i] > 9'sd37) begin
+          filter_shift[i] <= 7'sd37;
+        end else if (row_gap[i] < -9'sd16) begin
+          filter_shift[i] <= -7'sd16;
+        end else begin
+          filter_shift[i] <= 7'(row_gap[i]);
+        end
       end
     end
   end
@@ -274,24 +355,25 @@ module mdet_array #(
       ) u_pe (
         .clk(gclk),
         .rst(rst),
-        .ctl_mac(pe_mac),
-        .ctl_kind(pe_kind),
-        .ctl_part(pe_part),
-        .ctl_clear(pe_clear),
-        .ctl_load(pe_load),
-        .ctl_norm(pe_norm),
-        .ctl_dest(pe_dest),
-        .ctl_align(pe_align),
-        .ctl_restore(pe_restore),
-        .ctl_fload(pe_fload),
-        .ctl_k(pe_k),
-        .ctl_m(pe_m),
-        .row_bus_m(row_bus_m[r]),
-        .row_bus_x(row_bus_x[r]),
-        .col_bus_m(col_bus_m[c]),
-        .col_bus_x(col_bus_x[c]),
-        .p_mant(scalar_mant),
-        .p_delta(scalar_delta),
+        .ctl_mac(ctl_mac),
+        .ctl_kind(ctl_kind),
+        .ctl_part(ctl_part),
+        .ctl_clear(ctl_clear),
+        .ctl_load(ctl_load),
+        .ctl_norm(ctl_norm),
+        .ctl_dest(ctl_dest),
+        .ctl_align(ctl_align),
+        .ctl_restore(ctl_restore),
+        .ctl_fload(ctl_fload),
+        .ctl_fmove(ctl_fmove[r]),
+        .pivot_row(ctl_pivot[r]),
+        .pivot_col(ctl_pivot[c]),
+        .row_bus_m(row_m_q[r]),
+        .row_bus_x(row_x_q[r]),
+        .col_bus_m(col_m_q[c]),
+        .col_bus_x(col_x_q[c]),
+        .p_mant(scalar_mant_q),
+        .p_delta(scalar_delta_q),
         .ext_filter(h_q[24 * (4 * r + c) +: 24]),
         .row_exponent(row_exponent[r]),
         .filter_shift(filter_shift[r]),
@@ -338,25 +420,44 @@ module mdet_array #(
   assign pivot_done = step_open && (&written);
 
   // row adders
+  // products of the 12-bit filter and 12-bit vectors or channel entries fit 25 bits, so
+  // the row sums take the low 28 bits of each accumulator.
+  function automatic logic signed [15:0] round_symbol(input logic signed [35:0] value,
+                                                      input logic [5:0] lead,
+                                                      input logic signed [6:0] shift);
+    logic signed [52:0] wide;
+    logic signed [17:0] window;
+    logic signed [16:0] rounded;
+    wide = $signed({value, 17'd0}) >>> 6'(shift + 7'sd16);
+    window = wide[17:0];
+    rounded = 17'((window + 18'sd1) >>> 1);
+    if (9'($signed({3'b000, lead})) - 9'(shift) > 9'sd15 || rounded > 17'sd32767) begin
+      return value[35] ? -16'sd32768 : 16'sd32767;
+    end
+    if (rounded < -17'sd32768) begin
+      return -16'sd32768;
+    end
+    return 16'(rounded);
+  endfunction
+
+  // one multiplier and one output rounding per row take the real part, then the imaginary part
   for (genvar r = 0; r < 4; r++) begin : g_adder
     logic               gclk;
     logic [4:0]         stage_valid;
-    logic signed [41:0] sum_re;
-    logic signed [41:0] sum_im;
-    logic signed [41:0] z_re;
-    logic signed [41:0] z_im;
+    logic signed [27:0] sum_re;
+    logic signed [27:0] sum_im;
+    logic signed [27:0] z_re;
+    logic signed [27:0] z_im;
+    logic signed [19:0] z_round_re;
+    logic signed [19:0] z_round_im;
     logic signed [17:0] z18_re;
     logic signed [17:0] z18_im;
-    logic signed [26:0] high_re;
-    logic signed [26:0] high_im;
-    logic signed [26:0] low_re;
-    logic signed [26:0] low_im;
-    logic signed [35:0] prod_re;
-    logic signed [35:0] prod_im;
+    logic signed [35:0] product;
     logic [16:0]        row_scale;
     logic signed [8:0]  row_shift;
-    logic signed [7:0]  extra [5];
+    logic signed [7:0]  extra;
     logic signed [9:0]  shift_total;
+    logic signed [6:0]  shift_clamped;
     logic [15:0]        out_re;
     logic [15:0]        out_im;
 
@@ -371,8 +472,8 @@ module mdet_array #(
       sum_re = '0;
       sum_im = '0;
       for (int c = 0; c < 4; c++) begin
-        sum_re = sum_re + 42'($signed(acc_re[r][c]));
-        sum_im = sum_im + 42'($signed(acc_im[r][c]));
+        sum_re = sum_re + 28'($signed(acc_re[r][c][27:0]));
+        sum_im = sum_im + 28'($signed(acc_im[r][c][27:0]));
       end
     end
 
@@ -391,58 +492,41 @@ module mdet_array #(
       end
     end
 
+    assign z_round_re = 20'((z_re + 28'sd128) >>> 8);
+    assign z_round_im = 20'((z_im + 28'sd128) >>> 8);
+
     always_ff @(posedge gclk) begin
-      z_re <= sum_re;
-      z_im <= sum_im;
-      extra[0] <= ra_extra;
-      z18_re <= round_sat(z_re, 9'sd8, 18);
-      z18_im <= round_sat(z_im, 9'sd8, 18);
-      extra[1] <= extra[0];
-      high_re <= z18_re * $signed({1'b0, row_scale[16:9]});
-      low_re <= 27'(z18_re * $signed({1'b0, row_scale[8:0]}));
-      high_im <= z18_im * $signed({1'b0, row_scale[16:9]});
-      low_im <= 27'(z18_im * $signed({1'b0, row_scale[8:0]}));
-      extra[2] <= extra[1];
-      prod_re <= (36'(high_re) <<< 9) + 36'(low_re);
-      prod_im <= (36'(high_im) <<< 9) + 36'(low_im);
-      extra[3] <= extra[2];
-      out_re <= 16'(round_sat(42'(prod_re), 9'(shift_total), 16));
-      out_im <= 16'(round_sat(42'(prod_im), 9'(shift_total), 16));
-      extra[4] <= extra[3];
+      if (ra_capture) begin
+        z_re <= sum_re;
+        z_im <= sum_im;
+        extra <= ra_extra;
+      end
+      if (stage_valid[0]) begin
+        z18_re <= (z_round_re > 20'sd131071) ? 18'sd131071 : (z_round_re < -20'sd131072) ? -18'sd131072 : 18'(z_round_re);
+        z18_im <= (z_round_im > 20'sd131071) ? 18'sd131071 : (z_round_im < -20'sd131072) ? -18'sd131072 : 18'(z_round_im);
+      end
+      product <= (stage_valid[1] ? z18_re : z18_im) * $signed({1'b0, row_scale});
+      if (stage_valid[2]) begin
+        out_re <= round_symbol(product, bit_length(product ^ {36{product[35]}}), shift_clamped);
+      end
+      if (stage_valid[3]) begin
+        out_im <= round_symbol(product, bit_length(product ^ {36{product[35]}}), shift_clamped);
+      end
     end
 
     always_comb begin
-      shift_total = 10'(row_shift) - 10'(extra[3]);
+      shift_total = 10'(row_shift) - 10'(extra);
       if (shift_total < -10'sd16) begin
-        shift_total = -10'sd16;
+        shift_clamped = -7'sd16;
       end else if (shift_total > 10'sd47) begin
-        shift_total = 10'sd47;
+        shift_clamped = 7'sd47;
+      end else begin
+        shift_clamped = 7'(shift_total);
       end
     end
 
     assign sym_data[32 * r +: 32] = {out_im, out_re};
   end
-
-  function automatic logic signed [17:0] round_sat(input logic signed [41:0] value,
-                                                   input logic signed [8:0] shift,
-                                                   input int width);
-    logic signed [63:0] wide;
-    logic signed [63:0] top_value;
-    wide = 64'(value);
-    if (shift > 0) begin
-      wide = (wide + (64'sd1 <<< (shift - 9'sd1))) >>> shift;
-    end else if (shift < 0) begin
-      wide = wide <<< (-shift);
-    end
-    top_value = (64'sd1 <<< (width - 1)) - 64'sd1;
-    if (wide > top_value) begin
-      return 18'(top_value);
-    end
-    if (wide < -top_value - 64'sd1) begin
-      return 18'(-top_value - 64'sd1);
-    end
-    return 18'(wide);
-  endfunction
 
   // output markers follow the row adder pipeline
   logic [4:0] emit_delay;

@@ -223,9 +223,9 @@ module mdet_seq (
   logic [4:0] vector;
   logic [1:0] phase;
   logic       streaming;
-  logic [8:0] read_delay;
-  logic [8:0] last_delay;
-  logic [1:0] pass_delay [10];
+  logic [7:0] read_delay;
+  logic [7:0] last_delay;
+  logic [1:0] pass_delay [8];
   logic [2:0] scale_step;
 
   // noise operand N0 * 2^(-24 - 2e) as v * 2^(j - 22)
@@ -418,13 +418,17 @@ module mdet_seq (
             c_norm = 1'b1;
             c_dest = DEST_T;
           end
-          if (tau == 8'd10 || tau == 8'd11) begin
+          if (tau >= 8'd10 && tau <= 8'd12) begin
             c_recip = 1'b1;
-            c_mac = 1'b1;
             c_kind = KIND_UPDATE;
-            c_part = (tau == 8'd10) ? 2'd0 : 2'd1;
+          end
+          if (tau == 8'd10) begin
+            c_load = 1'b1;
+          end
+          if (tau == 8'd11 || tau == 8'd12) begin
+            c_mac = 1'b1;
+            c_part = (tau == 8'd11) ? 2'd0 : 2'd1;
             c_clear = 1'b1;
-            c_load = (tau == 8'd10);
           end
           if (tau == 8'd14) begin
             c_norm = 1'b1;
@@ -481,7 +485,7 @@ module mdet_seq (
             c_col = 3'd3;
             c_index = order_q[bcoef_term];
           end
-          if (tau == 8'd8 || tau == 8'd12 || tau == 8'd16) begin
+          if (tau == 8'd7 || tau == 8'd11 || tau == 8'd15) begin
             c_capture = 1'b1;
             c_extra = exponent;
           end
@@ -779,15 +783,15 @@ module mdet_seq (
     end else begin
       ym_rd <= read_now;
       y_load <= ym_rd;
-      read_delay <= {read_delay[7:0], read_now};
+      read_delay <= {read_delay[6:0], read_now};
     end
   end
 
   always_ff @(posedge clk) begin
     ym_addr <= {slot, vector};
-    last_delay <= {last_delay[7:0], read_now && vector == 5'd31};
+    last_delay <= {last_delay[6:0], read_now && vector == 5'd31};
     pass_delay[0] <= pass;
-    for (int s = 1; s < 10; s++) begin
+    for (int s = 1; s < 8; s++) begin
       pass_delay[s] <= pass_delay[s - 1];
     end
   end
@@ -818,7 +822,7 @@ module mdet_seq (
       exp_capture <= c_exp;
       lead_capture <= c_lead;
       pivot_send <= c_send;
-      ra_capture <= c_capture || read_delay[8];
+      ra_capture <= c_capture || read_delay[7];
     end
   end
 
@@ -838,10 +842,10 @@ module mdet_seq (
     p_delta <= noise_j;
     exp_columns <= c_columns;
     lead_rows <= c_rows;
-    ra_emit <= read_delay[8];
-    ra_last <= last_delay[8];
-    ra_pass <= pass_delay[8];
-    ra_extra <= read_delay[8] ? 8'd0 : c_extra;
+    ra_emit <= read_delay[7];
+    ra_last <= last_delay[7];
+    ra_pass <= pass_delay[7];
+    ra_extra <= read_delay[7] ? 8'd0 : c_extra;
   end
 
   // reciprocal requests: pivots, then gains, then row scales
