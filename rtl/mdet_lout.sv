@@ -178,6 +178,6 @@ module mdet_lout (
 
   assign llr_axis_tdata = out_data;
   assign llr_axis_tvalid = out_valid;
-  assign llr_axis_tlast = out_last;
+  assign llr_axis_tlast = out_valid && out_last;
 
 endmodule
