@@ -1,0 +1,13 @@
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+THREADS ?= 8
+
+# synthesis runs tools/synth.tcl, which reads its inputs from the environment
+SYNTHESIZE = $(GATESYN) tools/synth.tcl
+
+# every layout script of flow/ and the placement check run in the place and route tool
+RUN_LAYOUT = $(LAYPNR) -exit
+
+# that tool draws no pictures, so openroad draws them from the DEF
+DRAW = env QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit
