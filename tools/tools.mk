@@ -11,3 +11,8 @@ RUN_LAYOUT = $(LAYPNR) -exit
 
 # that tool draws no pictures, so openroad draws them from the DEF
 DRAW = env QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit
+
+# the reset and scan checks of tests/ run in the four-state simulator, netlists without timing
+POPPY ?= poppy
+SIMULATE = $(POPPY) sim --threads 3
+SIMULATE_NETLIST = -nospecify --timescale 1ns/1ps
