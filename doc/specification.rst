@@ -722,3 +722,75 @@ A ``blk_start`` is given only while ``llr_ready`` is high. The sequencer keeps t
 The first ``sym_valid`` of a block comes at least one cycle after its ``blk_start``, and vectors come at least four cycles apart. In ordered MMSE-SIC the unit cancels and slices the row that ``sym_pass`` names. ``sym_last`` and ``sym_pass`` must agree with the unit's own count of vectors and passes, which assertions check.
 
 The datapath registers are clocked through one ``mdet_clock_gate`` that is enabled while a block is held, in the cycle of ``blk_start`` and during reset. The decision store has a gate of its own, enabled when a decision is written. Control registers run on the free clock and are the only ones reset.
+
+Floorplan
+---------
+
+The tile is a strip with a 4:1 aspect ratio, long edges north and south, between the channel estimator to the north and the LDPC decoder to the south. Data enters on the north edge, passes through the array in the middle, and leaves on the south edge. Its size follows from 53% utilization of standard cells and macros over the core, measured on the netlist after the scan swap.
+
+.. list-table:: Outline of run ``lead-place-2`` (RTL 8fa5e44, flow d5ae931)
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - standard cells after the scan swap
+     - 13,200 um2
+     - synthesis, scan flops swapped in
+   * - macros
+     - 7,765 um2
+     - nine 16.72 x 42.0 um and four 16.72 x 21.6 um
+   * - core area
+     - 39,540 um2
+     - (13,200 + 7,765) / 0.53
+   * - core
+     - 397.8 x 99.4 um
+     - 4:1, rounded to sites of 0.054 um and rows of 0.270 um
+   * - die
+     - 399.9 x 101.5 um
+     - 20 sites and 4 rows of margin on each side
+
+The core is cut into three bands along its width. The west band (0 to 34.8% of the width) holds the six channel memories ``u_hmem0`` to ``u_hmem5`` in a row along the north edge, starting at the west edge, with the configuration memory ``u_cmem`` under them on the south edge, and the APB bridge, registers, reset synchronisers, matrix input and sequencer between. The middle band (to 71.9%) holds the array, with the reciprocal unit at its centre. The east band holds the vector memories ``u_ymem0`` and ``u_ymem1`` on the north edge, and the LLR buffers ``u_lmem0`` to ``u_lmem2`` and the gain memory ``u_gmem`` on the south edge, with the vector input and LLR unit between. A 42 um macro on one long edge never faces another on the opposite edge, because the core is only 99 um tall. Every macro keeps orientation R0 or MY, with its pin edge (all pins on M4) facing logic, and has a 2 um halo.
+
+Pins are on M4 and M5: both input streams on the north edge, the LLR stream on the south edge, and APB, clocks, resets and scan on the west edge below the memory row.
+
+Power grid
+----------
+
+Signals route on M1 to M7. M8 and M9 carry power only, and the supply pins are the M9 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width and pitch (um)
+   * - M1, M2
+     - cell rails
+     - 0.018, every row
+   * - M5
+     - straps, and over each SRAM's M4 supply rails
+     - 0.12 at 5.4; 0.12 at 2.7 over the macros
+   * - M6
+     - straps
+     - 0.288 at 5.4
+   * - M7
+     - straps that join M6 to the mesh
+     - 0.544 at 10.8
+   * - M8, M9
+     - power-only mesh
+     - 1.6 at 12.5
+
+The M6 to M7 and M8 to M9 vias are placed at a cut pitch of 0.078 and 0.114 um, because the default arrays break the via spacing rules of V6 and V8. Static IR drop is analysed at SS (0.63 V) with each 256x64 macro drawing 2.0 mW and each 128x64 macro 1.2 mW, fed at points every 50 um along the M9 straps of each net, where the modem's upper grid lands. The limit is 2% of the supply, 12.6 mV, on each of VDD and VSS. It is the tile's whole share, since the tile is one level.
+
+Clocks
+------
+
+``clk`` enters on the west edge and runs through a stem to the centre of the strip, where a trunk splits east and west along the centre line, with branches north and south. The clock is routed on M4 to M7, and its wires are estimated from the layer that the tree uses. Every clock gate (one for each array element, each row adder and each unit-level enable, all ``mdet_clock_gate``) drives a tree of its own below the trunk. The thirteen SRAM clock pins are sinks of the register tree from the start, each on its own leaf driver, so that their arrival is balanced with the flops'. The port registers (the stream skid buffers and the APB interface) are not gated, and must stay within 30 ps of the mean arrival at both SS and FF, because the port budgets count from that mean. ``pclk`` has its own small tree in the west band.
+
+The setup uncertainty is 30 ps on ``clk`` and 200 ps on ``pclk``, the hold uncertainty 10 ps on both, with 5% derates on cells and nets at every corner and 10% on the SRAMs, whose Liberty is typical only.
+
+Scan
+----
+
+Every flop is swapped for the scan flop of its flavour (``SDFH``) after the floorplan, and the flops are stitched by location after global placement into eight chains of equal length, within one flop. In run ``lead-place-2`` the 11,989 flops form chains of 1,498 and 1,499. The 84 ``pclk`` flops lead their chain, and a lockup latch (``DLLx1``) sits where the chain passes to ``clk`` flops. No chain ends on a synchroniser's first stage. ASAP7's scan flop has only an inverted output, so a chain inverts at each flop. Scan shifts at 100 MHz with ``clk`` and ``pclk`` in phase, and every port then has 45% of the 10 ns period. The reset synchronisers act through the scan multiplexers like any other flop, so no test control of the resets is needed.
