@@ -1,0 +1,58 @@
+Runs
+====
+
+Each row is a run that reached a stage and decided something. Setup figures are at SS on ``clk``; hold is the worst hold slack at the corner named. Area is standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL, flow
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - ``lead-syn-1``
+     - abee126
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 25,934
+     - 01-trial-synthesis.rst
+   * - ``lead-syn-2``
+     - 57f8de8
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 19,810
+     - 01-trial-synthesis.rst
+   * - ``lead-place-1``
+     - 57f8de8, flow in progress
+     - detailed placement
+     - -20.2
+     - -340
+     - +34.6 SS, ideal clocks
+     - 0.100 (placement)
+     - \-
+     - 13,678
+     - 02-first-placement.rst
+   * - ``lead-place-2``
+     - 8fa5e44, d5ae931
+     - detailed placement
+     - -32.9
+     - -146
+     - +33.5 SS, ideal clocks
+     - 0.099 (placement)
+     - \-
+     - 13,749
+     - 02-first-placement.rst
