@@ -130,9 +130,13 @@ module mdet_hin (
     .gclk(rows_clk)
   );
 
+  // each row is written through a constant select, because Yosys turns a select at a variable offset
+  // into a part-select at a negative base, which Verilator reads as zero in the mutation netlist
   always_ff @(posedge rows_clk) begin
-    if (row_store) begin
-      rows[96*row +: 96] <= head_data;
+    for (int r = 0; r < 3; r++) begin
+      if (row_store && row == 2'(r)) begin
+        rows[96*r +: 96] <= head_data;
+      end
     end
     if (row_store && row == 2'd0) begin
       matrix_index <= head_user[7:0];
