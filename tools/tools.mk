@@ -1,6 +1,7 @@
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
+EQCHECK ?= eqcheck
 THREADS ?= 8
 
 # synthesis runs tools/synth.tcl, which reads its inputs from the environment
@@ -16,3 +17,6 @@ DRAW = env QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit
 POPPY ?= poppy
 SIMULATE = $(POPPY) sim --threads 3
 SIMULATE_NETLIST = -nospecify --timescale 1ns/1ps
+
+# every tool above, for the check that they are on PATH
+TOOLS = $(GATESYN) $(LAYPNR) $(OPENROAD) $(POPPY) $(EQCHECK)
