@@ -33,7 +33,7 @@ export LIB_FILES = $(CELL_LIBS) $(MACRO_LIBS)
 export SDC = constraints/func.sdc
 export DONT_USE = $(CELLLIST)/dont_use.txt
 
-.PHONY: all cells synth floorplan place picture check check-cells check-floorplan report-cells early clean FORCE
+.PHONY: all cells synth floorplan place picture check check-cells check-floorplan check-tools report-cells early clean FORCE
 all: place picture
 
 # A stage runs again when the content of its inputs changes. Each stage has a hash file that is rewritten only
@@ -66,7 +66,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.hash | $(BUILD)/logs
 synth: $(BUILD)/synth.v
 
 # layout stages, each from the database of the one before
-LAYOUT_INPUTS = flow/load.tcl flow/settings.tcl flow/scan_trace.tcl constraints/func.sdc $(CELLLIST)/dont_use.txt
+LAYOUT_INPUTS = flow/load.tcl flow/settings.tcl flow/gates.tcl flow/scan_trace.tcl constraints/func.sdc $(CELLLIST)/dont_use.txt
 
 # stage, script, input (database or netlist), settings that are not files
 define layout_stage
@@ -134,11 +134,21 @@ report-cells: $(BUILD)/3_4_detail_place.odb $(CELLLIST)/approved.txt
 	$(TCLSH) scripts/celllist/report_cells.tcl -list $(CELLLIST)/approved.txt -macros 'fakeram*' $(BUILD)/3_4_detail_place.def
 
 # constraints and taps of the placed block at every mode and corner
+EARLY_OUT ?= $(BUILD)/early
 early: $(BUILD)/3_4_detail_place.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_4_detail_place.def
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_4_detail_place.def --out $(EARLY_OUT)
+
+# the tools that make calls, the simulator of the unit benches and the sign-off command
+check-tools:
+	@missing=""; \
+	for tool in $(TOOLS) verilator signoff; do command -v $$tool > /dev/null || missing="$$missing $$tool"; done; \
+	if [ -n "$$missing" ]; then echo "not on PATH:$$missing"; exit 1; fi; \
+	echo "on PATH: $(TOOLS) verilator signoff"
 
 clean:
 	rm -rf $(BUILD)
 
 FORCE:
 include tests/checks.mk
+include tests/gates.mk
+include tools/equiv.mk

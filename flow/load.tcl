@@ -12,7 +12,8 @@ if {[info exists ::env(INPUT_DB)]} {
     link_design $::env(DESIGN_TOP)
 }
 
-read_sdc $::env(SDC)
+# what reading the constraints printed, for the constraint gate of global placement
+tee -variable sdc_messages [list read_sdc $::env(SDC)]
 source $platform/setRC.tcl
 
 proc read_words {path} {

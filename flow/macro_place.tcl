@@ -91,4 +91,7 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
 }
 
+source flow/gates.tcl
+check_macros
+
 save_stage

@@ -41,4 +41,7 @@ add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
+source flow/gates.tcl
+check_supplies
+
 save_stage
