@@ -1,0 +1,83 @@
+#!/usr/bin/env bash
+# Usage: scripts/ci.sh
+# Runs the checks of a landing and goes on after a failure. The checks of the RTL run beside the
+# layout flow and the checks that follow it. Each check writes its output to build/ci/ci_logs/NAME.log,
+# and the script exits 1 if any check failed.
+set -u
+cd "$(dirname "$0")/.."
+
+build=build/ci
+logs=$build/ci_logs
+rm -rf "$logs"
+mkdir -p "$logs"
+
+# [--verdict TEXT] name, time limit in minutes, command
+step() {
+  local verdict=""
+  if [ "$1" = --verdict ]; then
+    verdict=$2
+    shift 2
+  fi
+  local name=$1
+  local minutes=$2
+  shift 2
+  local log=$logs/$name.log
+  local began=$SECONDS
+
+  timeout --kill-after=60 "${minutes}m" "$@" < /dev/null > "$log" 2>&1
+  local status=$?
+  if [ $status -eq 124 ] || [ $status -eq 137 ]; then
+    echo "CI: timed out after $minutes minutes" >> "$log"
+  fi
+  # A sign-off run with --only or --early exits 0 on a verdict short of a full pass, and also when
+  # one of its checks is open, so the verdict and every check's line are read.
+  if [ $status -eq 0 ] && [ -n "$verdict" ]; then
+    if ! grep '^SIGNOFF ' "$log" | tail -n 1 | grep -q "^$verdict "; then
+      echo "CI: the verdict is not $verdict" >> "$log"
+      status=1
+    elif grep -qE '^(FAIL|OPEN) ' "$log"; then
+      echo "CI: not every check passed" >> "$log"
+      status=1
+    fi
+  fi
+
+  echo "$name $status $((SECONDS - began))" >> "$logs/results.txt"
+  if [ $status -eq 0 ]; then
+    echo "ok   $name"
+  else
+    tail -n 15 "$log" | sed "s/^/  $name | /" >&2
+    echo "FAIL $name"
+  fi
+}
+
+# The two groups use build folders of their own, so that no target is made by both at once.
+rtl_checks() {
+  local make="make BUILD=$build/rtl THREADS=8"
+  step --verdict "SIGNOFF PARTIAL" function 90 \
+    signoff run signoff/mdet_tile.toml --only lock,design,bench,mutants --out $build/function
+  step units 30 tb/run_units.sh $build/units
+  step cells 10 $make check-cells
+  step reset-x 20 $make reset-x
+  step reset-x-bad 20 $make reset-x-bad
+}
+
+layout_checks() {
+  local make="make BUILD=$build THREADS=8"
+  step place 60 $make place picture
+  step gates 20 $make check-gates
+  step floorplan 20 $make check-floorplan
+  step equiv 60 $make equiv
+  step equiv-bad 60 $make equiv-bad
+  step --verdict "SIGNOFF PARTIAL" early 60 $make early EARLY_OUT=$build/early
+  step scan-flush 30 $make scan-flush
+  step scan-flush-bad 30 $make scan-flush-bad
+}
+
+rtl_checks &
+layout_checks
+wait
+
+passed=$(awk '$2 == 0' "$logs/results.txt" | wc -l)
+failed=$(awk '$2 != 0' "$logs/results.txt" | wc -l)
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
