@@ -27,9 +27,7 @@ module axis_source #(
   // progress
   int group = 0;
   int position = 0;
-  int groups_done = 0;
   longint accepted_beats = 0;
-  longint last_accept_cycle = 0;
   longint cycle = 0;
   longint first_ready_cycle = 0;
   longint first_accept_cycle = 0;
@@ -54,51 +52,53 @@ module axis_source #(
     end
   endtask
 
-  function automatic int group_beats(int index);
-    return first[index + 1] - first[index];
-  endfunction
-
+  // Beats change a tenth of a nanosecond after the rising edge and the handshake is judged at the
+  // falling edge, so that neither depends on the order in which the simulator runs same-edge processes.
   initial begin
+    logic taken;
+    logic next_valid;
     tvalid = 1'b0;
     tdata = '0;
     tuser = '0;
     tlast = 1'b0;
-  end
+    forever begin
+      @(negedge clk);
+      cycle++;
 
-  always @(posedge clk) begin
-    logic taken;
-    cycle++;
-    taken = tvalid && tready;
-    if (tready && first_ready_cycle == 0)
-      first_ready_cycle = cycle;
-    if (taken && first_accept_cycle == 0)
-      first_accept_cycle = cycle;
-    if (taken) begin
-      accepted_beats++;
-      last_accept_cycle = cycle;
-      if (position + 1 == first[group + 1]) begin
-        group++;
-        groups_done++;
+      // what the coming rising edge takes
+      taken = tvalid && tready;
+      if (tready && first_ready_cycle == 0)
+        first_ready_cycle = cycle;
+      if (taken && first_accept_cycle == 0)
+        first_accept_cycle = cycle;
+      if (taken) begin
+        accepted_beats++;
+        if (position + 1 == first[group + 1])
+          group++;
+        position++;
       end
-      position++;
-    end
 
-    if (flush) begin
       // a core reset drops the group in flight, and the next one starts afresh
-      group = resume_group;
-      position = first[resume_group];
-      first_ready_cycle = 0;
-      first_accept_cycle = 0;
-      tvalid <= 1'b0;
-    end else if (tvalid && !taken) begin
-      tvalid <= 1'b1;
-    end else if (group < release_groups && group < group_count && $urandom_range(99) >= gap_percent) begin
-      tvalid <= 1'b1;
-      tdata <= beats[position][95:0];
-      tuser <= beats[position][111:96];
-      tlast <= beats[position][112];
-    end else begin
-      tvalid <= 1'b0;
+      if (flush) begin
+        group = resume_group;
+        position = first[resume_group];
+        first_ready_cycle = 0;
+        first_accept_cycle = 0;
+        next_valid = 1'b0;
+      end else if (tvalid && !taken) begin
+        next_valid = 1'b1;
+      end else begin
+        next_valid = group < release_groups && group < group_count && $urandom_range(99) >= gap_percent;
+      end
+
+      @(posedge clk);
+      #0.1;
+      tvalid = next_valid;
+      if (next_valid) begin
+        tdata = beats[position][95:0];
+        tuser = beats[position][111:96];
+        tlast = beats[position][112];
+      end
     end
   end
 

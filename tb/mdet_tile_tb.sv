@@ -198,7 +198,8 @@ module mdet_tile_tb;
   logic core_reset_acting = 1'b0;
   logic apb_reset_acting = 1'b0;
 
-  always @(posedge clk) begin
+  // dut outputs are judged at the falling edge, where they hold the values that the next rising edge sees
+  always @(negedge clk) begin
     if (checking && llr_axis_tvalid && llr_axis_tready) begin
       out_beats++;
       if (core_reset_acting) begin
@@ -235,41 +236,42 @@ module mdet_tile_tb;
   logic llr_waiting = 1'b0;
   logic [64:0] llr_offered;
 
-  always @(posedge clk) begin
+  always @(negedge clk) begin
     if (checking && llr_waiting && !in_core_reset) begin
       if (!llr_axis_tvalid)
         error("llr_axis_tvalid fell before its beat was taken");
       else if ({llr_axis_tlast, llr_axis_tdata} !== llr_offered)
         error("llr_axis beat changed before it was taken");
     end
-    llr_waiting <= llr_axis_tvalid && !llr_axis_tready;
-    llr_offered <= {llr_axis_tlast, llr_axis_tdata};
+    llr_waiting = llr_axis_tvalid && !llr_axis_tready;
+    llr_offered = {llr_axis_tlast, llr_axis_tdata};
   end
 
   // output back-pressure: 0 ready, 1 random, 2 stalled, 3 long random stalls
   int stall_left = 0;
 
   always @(posedge clk) begin
+    #0.1;
     case (backpressure)
-      0: llr_axis_tready <= 1'b1;
-      1: llr_axis_tready <= $urandom_range(99) >= stall_percent;
-      2: llr_axis_tready <= 1'b0;
+      0: llr_axis_tready = 1'b1;
+      1: llr_axis_tready = $urandom_range(99) >= stall_percent;
+      2: llr_axis_tready = 1'b0;
       default: begin
         if (stall_left > 0) begin
           stall_left--;
-          llr_axis_tready <= 1'b0;
+          llr_axis_tready = 1'b0;
         end else if ($urandom_range(999) < 4) begin
           stall_left = $urandom_range(1500, 200);
-          llr_axis_tready <= 1'b0;
+          llr_axis_tready = 1'b0;
         end else begin
-          llr_axis_tready <= $urandom_range(99) >= 20;
+          llr_axis_tready = $urandom_range(99) >= 20;
         end
       end
     endcase
   end
 
   // the ports of a domain in reset accept nothing
-  always @(posedge clk) begin
+  always @(negedge clk) begin
     if (core_reset_acting) begin
       if (h_axis_tready)
         error("h_axis_tready high during core reset");
@@ -280,7 +282,7 @@ module mdet_tile_tb;
     end
   end
 
-  always @(posedge pclk) begin
+  always @(negedge pclk) begin
     if (apb_reset_acting) begin
       if (apb_pready)
         error("apb_pready high during APB reset");
@@ -289,8 +291,7 @@ module mdet_tile_tb;
     end
   end
 
-  // apb master
-
+  // apb master, driving a nanosecond after the rising edge and sampling at the falling edge
   task automatic apb_access(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output logic slverr, output logic done,
                             input logic at_edge = 1'b0);
@@ -298,18 +299,21 @@ module mdet_tile_tb;
     done = 1'b0;
     rdata = '0;
     slverr = 1'b0;
-    if (!at_edge)
+    if (!at_edge) begin
       @(posedge pclk);
-    apb_psel <= 1'b1;
-    apb_penable <= 1'b0;
-    apb_pwrite <= write;
-    apb_paddr <= addr;
-    apb_pwdata <= wdata;
+      #1;
+    end
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = wdata;
     @(posedge pclk);
-    apb_penable <= 1'b1;
+    #1;
+    apb_penable = 1'b1;
     waited = 0;
     forever begin
-      @(posedge pclk);
+      @(negedge pclk);
       if (!presetn)
         break;
       if (apb_pready) begin
@@ -324,8 +328,10 @@ module mdet_tile_tb;
         break;
       end
     end
-    apb_psel <= 1'b0;
-    apb_penable <= 1'b0;
+    @(posedge pclk);
+    #1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
   endtask
 
   task automatic apb_write(logic [11:0] addr, logic [31:0] data);
@@ -361,7 +367,7 @@ module mdet_tile_tb;
       error($sformatf("%s completed without apb_pslverr", what));
   endtask
 
-  // core reads back status
+  // status checks
   task automatic check_err(logic [31:0] expected, string where);
     check_reg(REG_ERR, expected, {"ERR ", where});
     apb_write(REG_ERR, ERR_ALL);
@@ -393,9 +399,11 @@ module mdet_tile_tb;
     presetn = 1'b0;
     repeat (12) @(posedge pclk);
     @(posedge pclk);
-    presetn <= 1'b1;
+    #1;
+    presetn = 1'b1;
     @(posedge clk);
-    rst_n <= 1'b1;
+    #0.1;
+    rst_n = 1'b1;
     repeat (4) @(posedge pclk);
     checking = 1'b1;
   endtask
@@ -529,7 +537,8 @@ module mdet_tile_tb;
     $display("core reset at cycle %0d: %0d matrices and %0d blocks in, packet %0d at beat %0d, %0d matrix beats in",
              cycle, u_h_source.group, u_y_source.group, out_packet, out_beat,
              u_h_source.position - u_h_source.first[u_h_source.group]);
-    rst_n <= 1'b0;
+    #0.1;
+    rst_n = 1'b0;
     in_core_reset = 1'b1;
     u_h_source.flush = 1'b1;
     u_y_source.flush = 1'b1;
@@ -543,7 +552,8 @@ module mdet_tile_tb;
     out_beat = 0;
     packets_since_reset = 0;
     repeat (hold_cycles - 4) @(posedge clk);
-    rst_n <= 1'b1;
+    #0.1;
+    rst_n = 1'b1;
     @(posedge clk);
     @(posedge clk);
     core_reset_acting = 1'b0;
@@ -552,12 +562,14 @@ module mdet_tile_tb;
 
   task automatic apb_reset(int hold_cycles);
     @(posedge pclk);
-    presetn <= 1'b0;
+    #1;
+    presetn = 1'b0;
     repeat (4) @(posedge pclk);
     apb_reset_acting = 1'b1;
     repeat (hold_cycles - 4) @(posedge pclk);
     apb_reset_acting = 1'b0;
-    presetn <= 1'b1;
+    #1;
+    presetn = 1'b1;
   endtask
 
   task automatic start_tile();
@@ -636,7 +648,7 @@ module mdet_tile_tb;
     release_blocks(params[PAR_PHASE + 1]);
     stuck = 0;
     while (stuck < 600 && cycle < 200000) begin
-      @(posedge clk);
+      @(negedge clk);
       stuck = y_axis_tvalid && !y_axis_tready ? stuck + 1 : 0;
     end
     if (u_y_source.group < 8)
@@ -665,6 +677,7 @@ module mdet_tile_tb;
       @(posedge clk);
     backpressure = 2;
     repeat (800) @(posedge clk);
+    @(negedge clk);
     if (!llr_axis_tvalid)
       error("no llr_axis beat was waiting when the stall ended");
     core_reset(params[PAR_DELAY], params[PAR_PHASE + 4], params[PAR_PHASE + 5]);
@@ -748,7 +761,8 @@ module mdet_tile_tb;
 
     // accesses while the core is in reset, the first in the cycle after rst_n falls
     @(posedge pclk);
-    rst_n <= 1'b0;
+    #1;
+    rst_n = 1'b0;
     in_core_reset = 1'b1;
     apb_access(1'b1, REG_N0, 32'h0000_1234, data, slverr, done);
     if (!done || !slverr)
@@ -767,7 +781,8 @@ module mdet_tile_tb;
 
     // an access in the first pclk cycle after rst_n rises is either refused or done, and never hangs
     @(posedge pclk);
-    rst_n <= 1'b1;
+    #1;
+    rst_n = 1'b1;
     apb_access(1'b1, REG_N0, 32'h0000_4321, data, slverr, done, 1'b1);
     in_core_reset = 1'b0;
     if (!done)
@@ -891,8 +906,8 @@ module mdet_tile_tb;
     release_blocks(1);
     wait_blocks_in(1);
     repeat (params[PAR_SPECIAL]) @(posedge clk);
-    apb_write(REG_N0, params[PAR_SPECIAL + 2]);
     apb_write(REG_LLR_SHIFT, params[PAR_SPECIAL + 3]);
+    apb_write(REG_N0, params[PAR_SPECIAL + 2]);
     if (out_packet != 0)
       error("the first block was out before the register writes");
     release_blocks(blocks);

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Unit testbenches of the SRAM models and the array. Usage: tb/run_units.sh [build folder]
+# Usage: tb/run_units.sh [build folder]
 set -u
 cd "$(dirname "$0")/.."
 

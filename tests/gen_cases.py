@@ -289,6 +289,16 @@ def modulations(case):
             case.block(index, MMSE, modulation, channels[index], noise_for(gain, modulation))
         case.close_phase()
 
+    # high SINR, where the gains' exponent fields reach their top values, built and then stored
+    n0 = noise_for(gain, QAM256, 12.0)
+    case.configure(n0, 2)
+    for index in indices[:2]:
+        channels[index] = Channel(case.rng, gain)
+        case.matrix(index, channels[index])
+    for index in (indices[0], indices[1], indices[0], indices[1]):
+        case.block(index, MMSE, QAM256, channels[index], n0)
+    case.close_phase()
+
 
 def mixed_traffic(case, channels, blocks):
     """Blocks spread over modes, each mode on indices of its own so that every block meets a usable state."""
@@ -547,11 +557,11 @@ def registers(case):
     for index in indices[:3]:
         case.matrix(index, channels[index])
     case.block(indices[0], MMSE, QAM256, channels[indices[0]], noise_for(gain, QAM256))
-    case.params[PAR_SPECIAL] = 40
+    case.params[PAR_SPECIAL] = 20
     case.params[PAR_SPECIAL + 2] = n0_register(noise_for(gain, QAM64, 8.0))
     case.params[PAR_SPECIAL + 3] = 6
-    case.reference.write("N0", case.params[PAR_SPECIAL + 2])
     case.reference.write("LLR_SHIFT", case.params[PAR_SPECIAL + 3])
+    case.reference.write("N0", case.params[PAR_SPECIAL + 2])
     for index in (indices[0], indices[1], indices[2], indices[0]):
         case.block(index, MMSE, QAM64, channels[index], noise_for(gain, QAM64))
     case.close_phase()
