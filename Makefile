@@ -152,3 +152,4 @@ FORCE:
 include tests/checks.mk
 include tests/gates.mk
 include tools/equiv.mk
+include flow/back_end.mk

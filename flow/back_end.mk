@@ -1,0 +1,133 @@
+# clock tree, timing repair, routing, fill and the final files, the ECO stage and the hand-off views
+
+# the fast corner's cell libraries lie beside the slow ones
+FAST_CELL_LIBS = $(subst _SS_,_FF_,$(CELL_LIBS))
+export FAST_CELL_LIBS
+
+PYTHON_EXE ?= python3
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS = $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+# the platform has no layout of the SRAM macros, so their cells stay empty in the GDS
+GDS_ALLOW_EMPTY = ^fakeram
+
+# parasitics folder of a sign-off run (SS.spef, FF.spef) for the ECO stage; empty, it extracts its own
+ECO_PARASITICS ?=
+export ECO_PARASITICS
+ECO_SPEF = $(if $(ECO_PARASITICS),$(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef)
+
+BACK_END_INPUTS = flow/back_end.tcl $(LAYOUT_INPUTS) $(FAST_CELL_LIBS)
+
+.PHONY: cts route final gds eco views signoff-inputs final-picture
+.PHONY: check-back-end check-clocks check-hold-buffers check-utilization check-back-end-cases
+
+# stage, script, input database, settings that are not files, further input files
+define back_end_stage
+$(eval $(call hash_file,$(1),flow/$(2).tcl $(BACK_END_INPUTS) $(3) $(5),$(4)))
+$(BUILD)/$(1).odb: $(BUILD)/$(1).hash | $(BUILD)/logs
+	@echo "$(1): $(BUILD)/logs/$(1).log"
+	@INPUT_DB=$(3) OUTPUT_DB=$$@ OUTPUT_DEF=$(BUILD)/$(1).def \
+	    $(TIMEOUT) $(RUN_LAYOUT) flow/$(2).tcl > $(BUILD)/logs/$(1).log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/$(1).log; exit 1; }
+	@grep -E "^[a-z ]+ (ss|ff): setup|^detailed route:|^eco:" $(BUILD)/logs/$(1).log || true
+endef
+
+$(eval $(call back_end_stage,4_1_cts,cts,$(BUILD)/3_4_detail_place.odb))
+$(eval $(call back_end_stage,4_2_repair_timing,repair_timing,$(BUILD)/4_1_cts.odb))
+$(eval $(call back_end_stage,5_1_global_route,global_route,$(BUILD)/4_2_repair_timing.odb))
+$(eval $(call back_end_stage,5_2_detail_route,detail_route,$(BUILD)/5_1_global_route.odb))
+$(eval $(call back_end_stage,5_3_fill,fill,$(BUILD)/5_2_detail_route.odb))
+$(eval $(call back_end_stage,final,final,$(BUILD)/5_3_fill.odb))
+$(eval $(call back_end_stage,eco,eco,$(BUILD)/final.odb,$(ECO_PARASITICS),$(ECO_SPEF)))
+
+# the final and ECO stages also write the DEF and the netlist
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb ;
+$(BUILD)/eco.def $(BUILD)/eco.v: $(BUILD)/eco.odb ;
+
+cts: $(BUILD)/4_1_cts.odb
+route: $(BUILD)/5_2_detail_route.odb
+final: $(BUILD)/final.odb
+
+# GDS of a routed stage, streamed from its DEF
+define gds_file
+$(BUILD)/$(1).gds: $(BUILD)/$(1).def flow/merge_gds.py $(KLAYOUT_TECH) $(CELL_GDS)
+	@echo "$(1).gds: $(BUILD)/logs/$(1)_gds.log"
+	@$(TIMEOUT) $(PYTHON_EXE) flow/merge_gds.py --def $(BUILD)/$(1).def --tech $(KLAYOUT_TECH) \
+	    --lef $(LEF_FILES) --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $$@ \
+	    > $(BUILD)/logs/$(1)_gds.log 2>&1 || { tail -20 $(BUILD)/logs/$(1)_gds.log; exit 1; }
+endef
+$(eval $(call gds_file,final))
+$(eval $(call gds_file,eco))
+
+gds: $(BUILD)/final.gds
+eco: $(BUILD)/eco.odb $(BUILD)/eco.gds
+
+# picture of the routed block
+$(BUILD)/$(DESIGN)_final.png: $(BUILD)/final.def flow/picture.tcl
+	@PICTURE_DEF=$(BUILD)/final.def PICTURE=$@ $(TIMEOUT) $(DRAW) flow/picture.tcl \
+	    > $(BUILD)/logs/final_picture.log 2>&1 || { tail -20 $(BUILD)/logs/final_picture.log; exit 1; }
+final-picture: $(BUILD)/$(DESIGN)_final.png
+
+# what the sign-off configuration's [files] name
+signoff-inputs: $(BUILD)/synth.v $(BUILD)/final.def $(BUILD)/final.gds
+
+# hand-off views, each corner's timing model in a session of its own
+VIEWS = $(BUILD)/views
+VIEW_INPUTS = $(BUILD)/final.odb $(VIEWS)/func_undriven.sdc flow/views.tcl flow/back_end.tcl flow/load.tcl
+
+# the drivers of the SDC would be counted into every arc of the models
+$(VIEWS)/func_undriven.sdc: constraints/func.sdc
+	@mkdir -p $(VIEWS)
+	@grep -v '^ *set_driving_cell' $< > $@
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ss.spef &: \
+        $(VIEW_INPUTS) | $(BUILD)/logs
+	@echo "views ss: $(BUILD)/logs/views_ss.log"
+	@INPUT_DB=$(BUILD)/final.odb SDC=$(VIEWS)/func_undriven.sdc VIEW_CORNER=ss VIEW_DIR=$(VIEWS) \
+	    $(TIMEOUT) $(RUN_LAYOUT) flow/views.tcl > $(BUILD)/logs/views_ss.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/views_ss.log; exit 1; }
+
+$(VIEWS)/$(DESIGN)_ff.lib $(VIEWS)/$(DESIGN)_ff.spef &: $(VIEW_INPUTS) $(FAST_CELL_LIBS) | $(BUILD)/logs
+	@echo "views ff: $(BUILD)/logs/views_ff.log"
+	@INPUT_DB=$(BUILD)/final.odb SDC=$(VIEWS)/func_undriven.sdc VIEW_CORNER=ff VIEW_DIR=$(VIEWS) \
+	    LIB_FILES="$(FAST_CELL_LIBS) $(MACRO_LIBS)" \
+	    $(TIMEOUT) $(RUN_LAYOUT) flow/views.tcl > $(BUILD)/logs/views_ff.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/views_ff.log; exit 1; }
+
+views: $(BUILD)/final.gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc \
+    $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN)_ff.lib $(VIEWS)/$(DESIGN)_ff.spef
+
+# clock tree, hold buffers and utilization of the final database
+check-back-end: check-clocks check-hold-buffers check-utilization
+
+check-clocks: $(BUILD)/final.odb
+	INPUT_DB=$< $(TIMEOUT) $(RUN_LAYOUT) scripts/clock_report.tcl
+
+check-hold-buffers: $(BUILD)/final.odb
+	INPUT_DB=$< $(TIMEOUT) $(RUN_LAYOUT) scripts/hold_buffers.tcl
+
+check-utilization: $(BUILD)/final.odb
+	INPUT_DB=$< $(TIMEOUT) $(RUN_LAYOUT) scripts/utilization.tcl
+
+# one port register clocked late, on a copy of the repaired database
+$(BUILD)/clock_skewed.odb: $(BUILD)/4_2_repair_timing.odb tests/cases/clock_skewed.tcl | $(BUILD)/logs
+	@INPUT_DB=$< OUTPUT_DB=$@ $(TIMEOUT) $(RUN_LAYOUT) tests/cases/clock_skewed.tcl \
+	    > $(BUILD)/logs/clock_skewed.log 2>&1 || { tail -20 $(BUILD)/logs/clock_skewed.log; exit 1; }
+
+# Each check must fail on its bad case with the expected message.
+check-back-end-cases: $(BUILD)/clock_skewed.odb
+	@status=0; \
+	for case in "clock_report|INPUT_DB=$(BUILD)/clock_skewed.odb|port registers more than 30 ps from the mean" \
+	            "hold_buffers|INPUT_DEF=tests/cases/hold_heavy.def|CHECK FAIL: hold buffers 45.83% of cell area" \
+	            "utilization|INPUT_DEF=tests/cases/crowded.def|CHECK FAIL: utilization 90.0% over 70%"; do \
+	    check=$${case%%|*}; rest=$${case#*|}; input=$${rest%%|*}; expected=$${rest#*|}; \
+	    log=$(BUILD)/check_$$check.log; \
+	    if env $$input $(TIMEOUT) $(RUN_LAYOUT) scripts/$$check.tcl > $$log 2>&1; then \
+	        echo "FAIL $$check: passed a bad input ($$input)"; status=1; \
+	    elif grep -qF "$$expected" $$log; then \
+	        echo "ok   $$check: failed as expected ($$expected)"; \
+	    else \
+	        echo "FAIL $$check: failed without \"$$expected\""; tail -20 $$log; status=1; \
+	    fi; \
+	done; \
+	exit $$status
