@@ -16,7 +16,10 @@ ECO_PARASITICS ?=
 export ECO_PARASITICS
 ECO_SPEF = $(if $(ECO_PARASITICS),$(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef)
 
-BACK_END_INPUTS = flow/back_end.tcl $(LAYOUT_INPUTS) $(FAST_CELL_LIBS)
+# the repairs and reports after the tree also time the scan shift mode
+export SHIFT_SDC = constraints/shift.sdc
+
+BACK_END_INPUTS = flow/back_end.tcl $(SHIFT_SDC) $(LAYOUT_INPUTS) $(FAST_CELL_LIBS)
 
 .PHONY: cts route final gds eco views signoff-inputs final-picture
 .PHONY: check-back-end check-clocks check-hold-buffers check-utilization check-back-end-cases
@@ -29,7 +32,7 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).hash | $(BUILD)/logs
 	@INPUT_DB=$(3) OUTPUT_DB=$$@ OUTPUT_DEF=$(BUILD)/$(1).def \
 	    $(TIMEOUT) $(RUN_LAYOUT) flow/$(2).tcl > $(BUILD)/logs/$(1).log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/$(1).log; exit 1; }
-	@grep -E "^[a-z ]+ (ss|ff): setup|^detailed route:|^eco:" $(BUILD)/logs/$(1).log || true
+	@grep -E "^[a-z ]+ (ss|ff)(_shift)?: setup|^detailed route:|^eco:" $(BUILD)/logs/$(1).log || true
 endef
 
 $(eval $(call back_end_stage,4_1_cts,cts,$(BUILD)/3_4_detail_place.odb))

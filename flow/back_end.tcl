@@ -1,9 +1,10 @@
-# the fast corner beside the slow one, each library set in a scene of its own
-proc add_fast_scene {} {
+# Both modes at the slow and the fast corner. Hold between clk and pclk is checked only in scan
+# shift, where both clock ports are driven in phase, so the repairs need that mode too.
+proc add_scenes {} {
     set slow_libraries [lmap library [get_libs *] { get_name $library }]
     foreach path $::env(FAST_CELL_LIBS) { read_liberty $path }
 
-    # the SRAM views are typical only, so both scenes share them
+    # the SRAM views are typical only, so both corners share them
     set fast_libraries {}
     foreach library [get_libs *] {
         set name [get_name $library]
@@ -11,14 +12,21 @@ proc add_fast_scene {} {
             lappend fast_libraries $name
         }
     }
-    define_scene ss -liberty $slow_libraries
-    define_scene ff -liberty $fast_libraries
+
+    # the first mode named takes the place of the one that load.tcl read
+    read_sdc -mode func $::env(SDC)
+    read_sdc -mode shift $::env(SHIFT_SDC)
+    define_scene ss -mode func -liberty $slow_libraries
+    define_scene ff -mode func -liberty $fast_libraries
+    define_scene ss_shift -mode shift -liberty $slow_libraries
+    define_scene ff_shift -mode shift -liberty $fast_libraries
 }
 
 # port budgets follow the tree from here on, through the mean clock arrival
 proc time_with_tree {} {
     set ::clock_tree_built 1
-    read_sdc $::env(SDC)
+    read_sdc -mode func $::env(SDC)
+    if {"shift" in [lmap mode [get_modes] { get_name $mode }]} { read_sdc -mode shift $::env(SHIFT_SDC) }
 }
 
 proc report_slack {step} {

@@ -1,6 +1,6 @@
 source flow/load.tcl
 source flow/back_end.tcl
-add_fast_scene
+add_scenes
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]

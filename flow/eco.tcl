@@ -1,6 +1,6 @@
 source flow/load.tcl
 source flow/back_end.tcl
-add_fast_scene
+add_scenes
 time_with_tree
 
 set block [ord::get_db_block]
@@ -8,8 +8,9 @@ set stem [file rootname $::env(OUTPUT_DB)]
 
 # the parasitics that sign-off extracted, where a run of it is given, else this session's own
 if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
-    read_spef -corner ss $::env(ECO_PARASITICS)/SS.spef
-    read_spef -corner ff $::env(ECO_PARASITICS)/FF.spef
+    foreach {scene corner} {ss SS ff FF ss_shift SS ff_shift FF} {
+        read_spef -corner $scene $::env(ECO_PARASITICS)/$corner.spef
+    }
 } else {
     extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 }

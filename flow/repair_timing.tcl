@@ -1,6 +1,6 @@
 source flow/load.tcl
 source flow/back_end.tcl
-add_fast_scene
+add_scenes
 time_with_tree
 
 estimate_parasitics -placement

@@ -4,7 +4,7 @@ if {![info exists ::env(INPUT_DB)] || ![file readable $::env(INPUT_DB)]} {
 }
 source flow/load.tcl
 source flow/back_end.tcl
-add_fast_scene
+add_scenes
 time_with_tree
 
 # Port registers and SRAM clock pins must stay within 30 ps of the mean arrival. Clock-pin slew is
