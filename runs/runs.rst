@@ -56,3 +56,23 @@ Each row is a run that reached a stage and decided something. Setup figures are 
      - \-
      - 13,749
      - 02-first-placement.rst
+   * - ``lead-route-1``
+     - 7f2951a, e2370db
+     - GDS
+     - +23.1
+     - 0
+     - +4.8 FF, mission only
+     - \-
+     - 0 router
+     - \-
+     - 03-first-route.rst
+   * - ``lead-route-2``
+     - 7f2951a, 434b32a
+     - GDS
+     - +24.6
+     - 0
+     - +4.9 FF, both modes
+     - 1,219 tracks (global route)
+     - 0 router
+     - 14,150
+     - 03-first-route.rst
