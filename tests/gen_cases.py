@@ -98,6 +98,15 @@ def degenerate_channel(rng, zero_column=None):
     return channel.with_exponent(channel.exponent)
 
 
+def twin_channel(rng, gain):
+    """A channel in which streams 2 and 3 arrive through the same column, so that only the noise keeps its Gram
+    matrix invertible."""
+    channel = Channel(rng, gain)
+    channel.true[:, 3] = channel.true[:, 2]
+    largest = max(np.abs(channel.true.real).max(), np.abs(channel.true.imag).max())
+    return channel.with_exponent(int(np.ceil(np.log2(largest * 2048 / 2047))))
+
+
 class Block:
     """32 received vectors through a channel, with the transmitted bits kept for a sanity check."""
 
@@ -270,6 +279,17 @@ def mrc(case):
 
 def sic(case):
     one_mode(case, SIC)
+
+    # twin streams under an N0 far below the channel noise, which leaves the filter row of the first twin
+    # nearly cancelled and only a few bits long
+    gain = 0.1
+    case.configure(16 / 2 ** 24, 3)
+    twins = {index: twin_channel(case.rng, gain) for index in distinct_indices(case, 2)}
+    for index, channel in twins.items():
+        case.matrix(index, channel)
+    for index, modulation in zip([*twins, *twins], (QAM64, QAM16, QAM256, QPSK)):
+        case.block(index, SIC, modulation, twins[index], noise_for(gain, modulation))
+    case.close_phase()
 
 
 def modulations(case):
