@@ -145,6 +145,19 @@ check-tools:
 	if [ -n "$$missing" ]; then echo "not on PATH:$$missing"; exit 1; fi; \
 	echo "on PATH: $(TOOLS) verilator signoff"
 
+# cell use of the routed netlist
+report-cells-final: $(BUILD)/final.def $(CELLLIST)/approved.txt
+	$(TCLSH) scripts/celllist/report_cells.tcl -list $(CELLLIST)/approved.txt -macros 'fakeram*' $(BUILD)/final.def
+
+# The whole sign-off from a clean build: the layout to GDS, the sign-off command, and the project's own
+# checks on the routed tile. Every part runs even after a failure, and any failure fails the target.
+signoff: signoff-inputs
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j 4 || status=1; \
+	$(MAKE) check-back-end report-cells-final || status=1; \
+	$(MAKE) reset-x reset-x-netlist scan-flush CHECK_NETLIST=$(BUILD)/final.v || status=1; \
+	exit $$status
+
 clean:
 	rm -rf $(BUILD)
 

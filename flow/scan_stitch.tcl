@@ -92,6 +92,8 @@ proc net_of {iterm name} {
 # A chain that passes from pclk to clk flops goes through a latch that is open while pclk is low,
 # so the shifted bit is held for half a cycle against the skew between the two trees.
 set lockup_master [$db findMaster $lockup_cell]
+set scan_out_master [$db findMaster AND2x2_ASAP7_75t_R]
+set scan_enable [[$block findBTerm scan_en] getNet]
 set latches 0
 set chain 0
 foreach order $chains {
@@ -118,11 +120,19 @@ foreach order $chains {
         set previous_inst $inst
     }
 
-    # the scan output leaves its constant for the last flop of the chain
+    # The scan output leaves its constant for the last flop of the chain, through an AND with scan_en:
+    # that flop has no reset, so the port would be unknown in mission mode until the flop is written.
     set port [$block findBTerm "scan_out\[$chain\]"]
     set tied [$port getNet]
+    set gate [odb::dbInst_create $block $scan_out_master "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_enable
+    set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm Y] connect $gated
+    $gate setLocation {*}[$previous_inst getLocation]
+    $gate setPlacementStatus PLACED
     $port disconnect
-    $port connect $previous
+    $port connect $gated
     remove_dead_drivers $tied
     puts "scan chain $chain: [llength $order] flops, from [[lindex $order 0 0] getName] to [[lindex $order end 0] getName]"
     incr chain

@@ -85,6 +85,8 @@ def next_elements(net, netlist):
                 pending.append((outputs[(name, "Y")], inversions))
             elif INVERTER.match(cell) and pin == "A" and (name, "Y") in outputs:
                 pending.append((outputs[(name, "Y")], inversions + 1))
+            elif name.startswith("scan_out_gate_") and pin == "A" and (name, "Y") in outputs:
+                pending.append((outputs[(name, "Y")], inversions))
     return found
 
 
