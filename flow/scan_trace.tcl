@@ -68,6 +68,8 @@ proc scan_loads {net} {
                 lappend found [list pin $iterm]
             } elseif {[is_repeater $inst]} {
                 lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[string match scan_out_gate_* [$inst getName]] && $pin eq "A"} {
+                lappend nets [[$inst findITerm Y] getNet]
             }
         }
     }
