@@ -56,7 +56,7 @@ The plan was checked before design work by working concrete cases through it: or
      - Sixteen elements need about 6,600 um2 of cells, 70% of a 106 um array band before buffers, so the array spreads into its neighbours and the bus-length claim fails.
      - high
      - An array band of about 130 um for about 60% local density. The channel-memory row starts at the west edge and the configuration memory moves under it.
-     - placement run record in runs/: band density and bus lengths
+     - placement run record in runs/ (the array band as placed); band density and bus lengths are not measured yet
    * - R10
      - An SRAM clock pin (25 fF) hung on a leaf after the tree raises its slew from 27 to 81 ps and leaves 958 SRAM inputs with an unknown clock arrival for hold.
      - high
@@ -66,7 +66,7 @@ The plan was checked before design work by working concrete cases through it: or
      - Port skid registers behind unit clock gates and a west-fed trunk give about 84 ps of skew, and about 40 ps between the strip's ends at the fast corner, against a 30 ps port window.
      - medium
      - Port registers are not gated. The stem runs to the centre before the trunk splits, and every gated net gets its own tree. The window is checked at SS and FF.
-     - clock tree run record: port-register arrival window at SS and FF
+     - clock tree run record in runs/: port-register arrival window at SS and FF
    * - R12
      - AO322 has seven inputs and an integer drive, so a name-based list keeps it and the cell report passes on a wrong list.
      - medium

@@ -76,3 +76,23 @@ Each row is a run that reached a stage and decided something. Setup figures are 
      - 0 router
      - 14,150
      - 03-first-route.rst
+   * - ``lead-route-3``
+     - 7f2951a, c7834e1
+     - GDS
+     - +28.7
+     - 0
+     - +6.9 FF, both modes
+     - \-
+     - 0 router; deck not finished
+     - 14,125
+     - 05-first-signoff.rst
+   * - ``signoff-full-2``
+     - 7f2951a, 434b32a
+     - sign-off of ``lead-route-2``
+     - slack passes
+     - 0
+     - passes
+     - \-
+     - not finished (stale GDS)
+     - \-
+     - 05-first-signoff.rst
