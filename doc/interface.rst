@@ -212,6 +212,8 @@ Each of the 256 filter indices holds one 4x4 matrix in the channel memory and a 
 
 Every complete matrix sets the state to channel and inverts the generation bit, whatever the state was.
 
+Matrices and blocks on one index take effect in the order in which they are complete. A block that is complete in the vector store before a matrix for its index is complete is detected with what the index held before that matrix. The complete matrix therefore waits, with ``h_axis_tready`` low once the input buffer is full, until every such block has read the index. Blocks that are complete later, and blocks on other indices, do not hold it. A matrix behind a waiting one on ``h_axis`` waits too. While ``CTRL.RUN`` is 0 no block reads its index, so a matrix for an index with a stored block waits until ``RUN`` is set.
+
 .. list-table:: What a block does, by its mode and the index's state when its build reads the index
    :header-rows: 1
 
@@ -243,7 +245,9 @@ Where requests meet
    * - Requests
      - Outcome
    * - A matrix for index ``i`` completes after a linear MMSE block has read ``i`` for its build and before that block writes its filter back
-     - The block is detected with the matrix it read. Its write-back is dropped because the generation bit changed, so the new matrix is kept, and ``ERR.WB_DROP`` is set. The next linear MMSE block on ``i`` builds from the new matrix.
+     - The block is detected with the matrix it read. Its write-back is dropped, so the new matrix is kept, and ``ERR.WB_DROP`` is set. The next linear MMSE block on ``i`` builds from the new matrix. This holds for any number of matrices between the read and the write-back, including two, which restore the generation bit, because the index is marked as written at each of them.
+   * - A matrix for index ``i`` completes while blocks on ``i`` that were complete before it wait in the vector store
+     - The matrix waits until each of those blocks has read ``i``, and they are detected with what ``i`` held before it.
    * - A matrix completes in the same cycle as the detector reads or writes the channel memory
      - The detector goes first. The matrix is written in a later cycle, and ``h_axis_tready`` stays low until it is.
    * - A vector beat arrives in the same cycle as the detector reads the vector store
@@ -256,17 +260,21 @@ Where requests meet
      - The block uses the values that it sampled when it started. Later blocks use the new values.
    * - ``CTRL.RUN`` cleared during a block
      - The block completes and its packet leaves. No new block starts until ``RUN`` is set again. Blocks keep arriving until the vector store is full.
+   * - Matrices and blocks arrive while ``CTRL.RUN`` is 0, as after power-up or a core reset
+     - Matrices are written and blocks are stored, but no block starts, so none runs with configuration words, ``N0``, ``LLR_SHIFT`` or ``PROG`` that software has not yet loaded. Configuration-memory accesses complete without waiting, because no block is running.
 
 Resets
 ------
 
-The two resets act alone. Each enters a two-flop synchroniser clocked by its own domain, so its effect begins two cycles after the pin falls and ends two or three cycles after the pin rises, and the internal reset lasts at least two cycles of its clock. The clock of a domain must run while its reset is low.
+The two resets act alone. Each enters a two-flop synchroniser clocked by its own domain, so its effect begins two cycles after the pin falls. The internal APB reset ends two or three ``pclk`` cycles after ``presetn`` rises and lasts at least two ``pclk`` cycles. The internal core reset ends 49 or 50 ``clk`` cycles after ``rst_n`` rises and lasts at least 48 ``clk`` cycles (60 ns), however short the pulse on ``rst_n``, so that the APB domain sees every core reset: ``APB_STATUS.CORE_IN_RESET`` is 1 for at least four consecutive ``pclk`` cycles each time. A pulse on a reset pin must span a rising edge of its clock to be seen. The clock of a domain must run while its reset is low.
 
 While the core reset is active, ``h_axis_tready``, ``y_axis_tready`` and ``llr_axis_tvalid`` are low, every core register returns to its reset value, every filter index becomes empty, the vector store and the LLR buffers are emptied, and a matrix or block that was partly received is lost. The contents of the configuration memory are kept. A packet that was leaving on ``llr_axis`` when the reset began ends without ``tlast``. The decoder must be reset together with the tile's core, or must drop a partial packet when it sees the core reset through the system's reset controller, because the first beat after the reset starts a new packet. The first beat offered in the first cycle that ``h_axis_tready`` or ``y_axis_tready`` is high after a reset is the first beat of a new matrix or block.
 
+A source that is not reset with the core may go on with a matrix or block that the reset cut. The tile cannot tell its remainder from a new one, and takes it as such. The remainder of a matrix ends at its ``tlast`` before the fourth beat, so it is dropped and sets ``ERR.H_FRAME``. The remainder of a block ends at its ``tlast`` before the 32nd beat, so it is a short block, which gives one full packet of zero LLRs, with the modulation field of its first beat's ``tuser``, and sets ``ERR.Y_FRAME``. Every matrix and block after that ``tlast`` is received whole, so the streams are aligned again. ``CTRL.RUN`` is 0 after the reset, so the short block waits in the vector store until software sets ``RUN``.
+
 While the APB reset is active, ``apb_pready`` and ``apb_pslverr`` are low. A transfer that starts in the first cycle after ``presetn`` rises waits with ``apb_pready`` low until the APB logic has left reset, and then completes normally. An APB reset alone cancels a core access that the core has not yet performed; one already performed keeps its effect.
 
-An APB access to a core register or the configuration memory while the core is in reset, or one that is outstanding when the core reset begins, completes with ``apb_pslverr`` high and sets ``APB_STATUS.CORE_RESET_ERR``. It has no effect on the registers, which the core reset clears in any case. A configuration-memory write that was outstanding when the core reset began may or may not have reached the memory. The registers in the APB domain (``ID`` and ``APB_STATUS``) answer normally during a core reset.
+An APB access to a core register or the configuration memory that starts while ``APB_STATUS.CORE_IN_RESET`` is 1 completes with ``apb_pslverr`` high and no effect, without reaching the core. An access that has been passed to the core and not yet performed when the core reset begins is refused by the core while the reset lasts, because the internal reset outlasts the crossing, and also completes with ``apb_pslverr`` high and no effect. Both set ``APB_STATUS.CORE_RESET_ERR``. An access that the core performed before its reset began completes without an error; the reset then returns a register that it wrote to its reset value, and a configuration-memory write that it made is kept. An access performed after the core reset has ended completes normally. An error therefore always means that the access had no effect. The registers in the APB domain (``ID`` and ``APB_STATUS``) answer normally during a core reset.
 
 Registers
 ---------

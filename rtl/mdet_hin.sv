@@ -28,6 +28,9 @@ module mdet_hin (
   output logic [63:0]  gmem_wdata,
   input  logic [63:0]  gmem_rdata,
 
+  output logic [7:0]   match_index,
+  input  logic [7:0]   match_waiting,
+
   output logic         ev_h_frame,
   output logic         ev_wb_drop
 );
@@ -99,9 +102,11 @@ module mdet_hin (
   logic [7:0]   matrix_exponent;
   logic         rows_clk;
 
+  logic         order_wait;
+
   assign complete = head_valid && !discard && row == 2'd3 && head_last;
-  assign write_matrix = complete && !hm_req;
-  assign pop = head_valid && !(complete && hm_req);
+  assign write_matrix = complete && !hm_req && !order_wait;
+  assign pop = head_valid && !(complete && (hm_req || order_wait));
   assign row_store = pop && !discard && row != 2'd3 && !head_last;
   assign frame_error = pop && !discard && (row == 2'd3 ? !head_last : head_last);
 
@@ -141,6 +146,26 @@ module mdet_hin (
     if (row_store && row == 2'd0) begin
       matrix_index <= head_user[7:0];
       matrix_exponent <= head_user[15:8];
+    end
+  end
+
+  // a complete matrix waits until every block that was complete before it on its index has read that
+  // index, so a block is never detected with a matrix that arrived after it
+  logic       matrix_waiting;
+  logic [7:0] blocks_ahead;
+  logic [7:0] blocks_ahead_q;
+
+  assign match_index = matrix_index;
+  assign blocks_ahead = matrix_waiting ? (blocks_ahead_q & match_waiting) : match_waiting;
+  assign order_wait = |blocks_ahead;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      matrix_waiting <= 1'b0;
+      blocks_ahead_q <= 8'd0;
+    end else begin
+      matrix_waiting <= complete && !write_matrix;
+      blocks_ahead_q <= blocks_ahead;
     end
   end
 

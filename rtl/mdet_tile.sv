@@ -43,12 +43,12 @@ module mdet_tile #(
   assign scan_out = 8'd0;
 
   // core reset
-  // the extra term holds a one-cycle pulse from the synchroniser for a second cycle, so every
-  // gated register sees at least two reset edges, while a normal release is not delayed
-  logic core_release;
-  logic core_reset_last;
-  logic core_reset_before;
-  logic rst;
+  // the internal reset is held for 48 cycles after the synchroniser releases it, so that the APB
+  // domain always sees it and an access already on its way to the core arrives while it lasts
+  logic       core_release;
+  logic [5:0] core_hold;
+  logic       core_reset_last;
+  logic       rst;
 
   mdet_sync #(.WIDTH(1)) u_rst_core (
     .clk(clk),
@@ -57,11 +57,15 @@ module mdet_tile #(
   );
 
   always_ff @(posedge clk) begin
+    if (!core_release) begin
+      core_hold <= 6'd47;
+    end else if (core_hold != 6'd0) begin
+      core_hold <= core_hold - 6'd1;
+    end
     core_reset_last <= rst;
-    core_reset_before <= core_reset_last;
   end
 
-  assign rst = !core_release || (core_reset_last && !core_reset_before);
+  assign rst = !core_release || core_hold != 6'd0;
 
   // apb reset
   logic apb_release;
@@ -198,6 +202,8 @@ module mdet_tile #(
   );
 
   // channel matrix input and its memories
+  logic [7:0]   match_index;
+  logic [7:0]   match_waiting;
   logic         hm_req;
   logic         hm_we;
   logic [7:0]   hm_index;
@@ -242,6 +248,8 @@ module mdet_tile #(
     .hmem_rdata(hmem_rdata),
     .gmem_wdata(gmem_wdata),
     .gmem_rdata(gmem_rdata),
+    .match_index(match_index),
+    .match_waiting(match_waiting),
     .ev_h_frame(ev_h_frame),
     .ev_wb_drop(ev_wb_drop)
   );
@@ -350,6 +358,8 @@ module mdet_tile #(
     .blk_free(blk_free),
     .ev_y_frame(ev_y_frame),
     .blocks_stored(blocks_stored),
+    .match_index(match_index),
+    .match_waiting(match_waiting),
     .mem_ce(ymem_ce),
     .mem_we(ymem_we),
     .mem_addr(ymem_addr),

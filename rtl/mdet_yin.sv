@@ -22,6 +22,8 @@ module mdet_yin (
   input  logic        blk_free,
   output logic        ev_y_frame,
   output logic [3:0]  blocks_stored,
+  input  logic [7:0]  match_index,
+  output logic [7:0]  match_waiting,
 
   output logic        mem_ce,
   output logic        mem_we,
@@ -173,6 +175,14 @@ module mdet_yin (
   assign blk_mod = header_mod[head_slot[2:0]];
   assign blk_bad = header_bad[head_slot[2:0]];
   assign blocks_stored = write_slot - head_slot;
+
+  // complete blocks that have not yet read their index and carry the index of the matrix input
+  logic [2:0] slot_offset [8];
+
+  for (genvar s = 0; s < 8; s++) begin : g_match
+    assign slot_offset[s] = 3'(s) - head_slot[2:0];
+    assign match_waiting[s] = {1'b0, slot_offset[s]} < blocks_stored && header_index[s] == match_index;
+  end
 
   // vector store, reads first
   assign mem_ce = ym_rd || write;
