@@ -1,5 +1,7 @@
 DESIGN = mdet_tile
 BUILD ?= build/$(DESIGN)
+# the ECO stage repairs what routing left and is the last: sign-off, the checks and the views read it
+LAST = $(BUILD)/eco
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 TCLSH ?= tclsh
 TIMEOUT ?= timeout 3600
@@ -146,8 +148,8 @@ check-tools:
 	echo "on PATH: $(TOOLS) verilator signoff"
 
 # cell use of the routed netlist
-report-cells-final: $(BUILD)/final.def $(CELLLIST)/approved.txt
-	$(TCLSH) scripts/celllist/report_cells.tcl -list $(CELLLIST)/approved.txt -macros 'fakeram*' $(BUILD)/final.def
+report-cells-final: $(LAST).def $(CELLLIST)/approved.txt
+	$(TCLSH) scripts/celllist/report_cells.tcl -list $(CELLLIST)/approved.txt -macros 'fakeram*' $(LAST).def
 
 # The whole sign-off from a clean build: the layout to GDS, the sign-off command, and the project's own
 # checks on the routed tile. Every part runs even after a failure, and any failure fails the target.
@@ -155,7 +157,7 @@ signoff: signoff-inputs
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j 4 || status=1; \
 	$(MAKE) check-back-end report-cells-final || status=1; \
-	$(MAKE) reset-x reset-x-netlist scan-flush CHECK_NETLIST=$(BUILD)/final.v || status=1; \
+	$(MAKE) reset-x reset-x-netlist scan-flush CHECK_NETLIST=$(LAST).v || status=1; \
 	exit $$status
 
 clean:

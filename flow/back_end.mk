@@ -66,17 +66,17 @@ gds: $(BUILD)/final.gds
 eco: $(BUILD)/eco.odb $(BUILD)/eco.gds
 
 # picture of the routed block
-$(BUILD)/$(DESIGN)_final.png: $(BUILD)/final.def flow/picture.tcl
-	@PICTURE_DEF=$(BUILD)/final.def PICTURE=$@ $(TIMEOUT) $(DRAW) flow/picture.tcl \
+$(BUILD)/$(DESIGN)_final.png: $(LAST).def flow/picture.tcl
+	@PICTURE_DEF=$(LAST).def PICTURE=$@ $(TIMEOUT) $(DRAW) flow/picture.tcl \
 	    > $(BUILD)/logs/final_picture.log 2>&1 || { tail -20 $(BUILD)/logs/final_picture.log; exit 1; }
 final-picture: $(BUILD)/$(DESIGN)_final.png
 
 # what the sign-off configuration's [files] name
-signoff-inputs: $(BUILD)/synth.v $(BUILD)/final.def $(BUILD)/final.gds
+signoff-inputs: $(BUILD)/synth.v $(LAST).def $(LAST).gds
 
 # hand-off views, each corner's timing model in a session of its own
 VIEWS = $(BUILD)/views
-VIEW_INPUTS = $(BUILD)/final.odb $(VIEWS)/func_undriven.sdc flow/views.tcl flow/back_end.tcl flow/load.tcl
+VIEW_INPUTS = $(LAST).odb $(VIEWS)/func_undriven.sdc flow/views.tcl flow/back_end.tcl flow/load.tcl
 
 # the drivers of the SDC would be counted into every arc of the models
 $(VIEWS)/func_undriven.sdc: constraints/func.sdc
@@ -86,30 +86,30 @@ $(VIEWS)/func_undriven.sdc: constraints/func.sdc
 $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ss.spef &: \
         $(VIEW_INPUTS) | $(BUILD)/logs
 	@echo "views ss: $(BUILD)/logs/views_ss.log"
-	@INPUT_DB=$(BUILD)/final.odb SDC=$(VIEWS)/func_undriven.sdc VIEW_CORNER=ss VIEW_DIR=$(VIEWS) \
+	@INPUT_DB=$(LAST).odb SDC=$(VIEWS)/func_undriven.sdc VIEW_CORNER=ss VIEW_DIR=$(VIEWS) \
 	    $(TIMEOUT) $(RUN_LAYOUT) flow/views.tcl > $(BUILD)/logs/views_ss.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/views_ss.log; exit 1; }
 
 $(VIEWS)/$(DESIGN)_ff.lib $(VIEWS)/$(DESIGN)_ff.spef &: $(VIEW_INPUTS) $(FAST_CELL_LIBS) | $(BUILD)/logs
 	@echo "views ff: $(BUILD)/logs/views_ff.log"
-	@INPUT_DB=$(BUILD)/final.odb SDC=$(VIEWS)/func_undriven.sdc VIEW_CORNER=ff VIEW_DIR=$(VIEWS) \
+	@INPUT_DB=$(LAST).odb SDC=$(VIEWS)/func_undriven.sdc VIEW_CORNER=ff VIEW_DIR=$(VIEWS) \
 	    LIB_FILES="$(FAST_CELL_LIBS) $(MACRO_LIBS)" \
 	    $(TIMEOUT) $(RUN_LAYOUT) flow/views.tcl > $(BUILD)/logs/views_ff.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/views_ff.log; exit 1; }
 
-views: $(BUILD)/final.gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc \
+views: $(LAST).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc \
     $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN)_ff.lib $(VIEWS)/$(DESIGN)_ff.spef
 
-# clock tree, hold buffers and utilization of the final database
+# clock tree, hold buffers and utilization of the last database
 check-back-end: check-clocks check-hold-buffers check-utilization
 
-check-clocks: $(BUILD)/final.odb
+check-clocks: $(LAST).odb
 	INPUT_DB=$< $(TIMEOUT) $(RUN_LAYOUT) scripts/clock_report.tcl
 
-check-hold-buffers: $(BUILD)/final.odb
+check-hold-buffers: $(LAST).odb
 	INPUT_DB=$< $(TIMEOUT) $(RUN_LAYOUT) scripts/hold_buffers.tcl
 
-check-utilization: $(BUILD)/final.odb
+check-utilization: $(LAST).odb
 	INPUT_DB=$< $(TIMEOUT) $(RUN_LAYOUT) scripts/utilization.tcl
 
 # one port register clocked late, on a copy of the repaired database

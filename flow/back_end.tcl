@@ -29,6 +29,55 @@ proc time_with_tree {} {
     if {"shift" in [lmap mode [get_modes] { get_name $mode }]} { read_sdc -mode shift $::env(SHIFT_SDC) }
 }
 
+# buffers and inverters behind the ports under case analysis, and their nets
+proc constant_trees {ports} {
+    set block [ord::get_db_block]
+    set cells {}
+    set nets {}
+    foreach port $ports {
+        set pending [list [[$block findBTerm [get_full_name $port]] getNet]]
+        while {[llength $pending]} {
+            set pending [lassign $pending net]
+            lappend nets [$net getName]
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] ne "INPUT"} continue
+                set inst [$iterm getInst]
+                set cell [lindex [get_lib_cells -quiet [[$inst getMaster] getName]] 0]
+                if {$cell eq "" || !([get_property $cell is_buffer] || [get_property $cell is_inverter])} continue
+                lappend cells [$inst getName]
+                foreach output [$inst getITerms] {
+                    if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+                }
+            }
+        }
+    }
+    list $cells $nets
+}
+
+# The tree behind scan_en, held constant in both modes, carries no transitions for the timer, which
+# then neither sees its slew nor keeps setup repair from shrinking its cells. Sign-off found 28 of
+# its pins over the slew limit. So its slew is repaired with the case analysis lifted, and the tree
+# is then held as it is.
+proc repair_constant_trees {} {
+    set ports [lmap port [all_inputs] {
+        if {[sta::pin_sim_logic_value [sta::get_port_pin $port]] ni {0 1}} continue
+        set port
+    }]
+    if {![llength $ports]} return
+    lassign [constant_trees $ports] cells nets
+    unset_dont_touch [get_cells $cells]
+    unset_dont_touch [get_nets $nets]
+
+    unset_case_analysis $ports
+    repair_design
+    time_with_tree
+
+    lassign [constant_trees $ports] cells nets
+    set_dont_touch [get_cells $cells]
+    set_dont_touch [get_nets $nets]
+    puts "constant trees: [llength $cells] cells repaired and held"
+}
+
 proc report_slack {step} {
     foreach scene [lmap scene [sta::scenes] { $scene name }] {
         puts [format "%s %s: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f ps" $step $scene \

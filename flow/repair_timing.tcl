@@ -4,9 +4,10 @@ add_scenes
 time_with_tree
 
 estimate_parasitics -placement
+repair_constant_trees
 repair_design
 
-# setup first, then hold at both corners
+# setup first, then hold, in both modes at both corners
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 5
 

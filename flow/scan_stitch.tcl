@@ -93,6 +93,7 @@ proc net_of {iterm name} {
 # so the shifted bit is held for half a cycle against the skew between the two trees.
 set lockup_master [$db findMaster $lockup_cell]
 set scan_out_master [$db findMaster AND2x2_ASAP7_75t_R]
+set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set latches 0
 set chain 0
@@ -131,8 +132,17 @@ foreach order $chains {
     [$gate findITerm Y] connect $gated
     $gate setLocation {*}[$previous_inst getLocation]
     $gate setPlacementStatus PLACED
+
+    # the port gets its own buffer like every other output, which the port buffering that follows
+    # leaves out because the gate's output is constant in mission mode
+    set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $gated
+    set buffered [odb::dbNet_create $block "scan_out_buffered_$chain"]
+    [$buffer findITerm Y] connect $buffered
+    $buffer setLocation {*}[$previous_inst getLocation]
+    $buffer setPlacementStatus PLACED
     $port disconnect
-    $port connect $gated
+    $port connect $buffered
     remove_dead_drivers $tied
     puts "scan chain $chain: [llength $order] flops, from [[lindex $order 0 0] getName] to [[lindex $order end 0] getName]"
     incr chain

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/mdet_tile/synth.v"
-def = "build/mdet_tile/final.def"
-gds = "build/mdet_tile/final.gds"
+def = "build/mdet_tile/eco.def"
+gds = "build/mdet_tile/eco.gds"
 
 [[mode]]
 name = "func"
