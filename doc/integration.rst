@@ -28,4 +28,4 @@ Packets leave in block order, stream-major, with ``tlast`` on the last beat. Whe
 Power
 -----
 
-The tile's supplies ``VDD`` and ``VSS`` are pins on its M9 straps. The modem's upper grid must land on them at points no more than 50 um apart along each strap, which is how the tile's static IR drop was analysed. Signals use M1 to M7, and M8 and M9 inside the tile carry power only. The level above routes no signal over the tile.
+The tile's supplies ``VDD`` and ``VSS`` are pins on its M9 straps. The modem's upper grid must land on them at points no more than 50 um apart along each strap, which is how the tile's static IR drop was analysed. Signal wires use M2 to M7, M1 holds only the cells' pins, and M8 and M9 inside the tile carry power only. The level above routes no signal over the tile.

@@ -5,7 +5,7 @@ time_with_tree
 
 set reports [file rootname $::env(OUTPUT_DB)]
 
-detailed_route -output_drc ${reports}_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc ${reports}_drc.rpt -droute_end_iter 64 -verbose 1 -bottom_routing_layer [lindex $signal_layers 0]
 check_antennas -report_file ${reports}_antenna.rpt
 
 set markers 0

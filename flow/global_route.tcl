@@ -5,8 +5,7 @@ time_with_tree
 
 set reports [file rootname $::env(OUTPUT_DB)]
 
-# M1 is mostly cell pins, and M2 and M3 also carry the rails' vias and the pin access
-set_global_routing_layer_adjustment M1 0.8
+# M2 and M3 also carry the rails' vias and the pin access
 set_global_routing_layer_adjustment M2-M3 0.4
 set_global_routing_layer_adjustment M4-M7 0.25
 

@@ -33,7 +33,9 @@ set tap_distance 25
 set row_min_width 14
 
 # routing
-set signal_layers {M1 M7}
+# signal wires start on M2, as in the platform's own flow: router wire on M1 merges with the cells' pin
+# shapes and breaks the cell rules of the layout deck (V0.M1.AUX.3), so M1 carries only the pins
+set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set supply_pin_layer M9
 
