@@ -757,7 +757,7 @@ Pins are on M4 and M5: both input streams on the north edge, the LLR stream on t
 Power grid
 ----------
 
-Signals route on M1 to M7. M8 and M9 carry power only, and the supply pins are the M9 straps.
+Signal wires are drawn on M2 to M7, and M1 holds only the cells' pins, as in the platform's own flow, because router wire merged with a pin shape breaks the cell rules of the layout deck. M8 and M9 carry power only, and the supply pins are the M9 straps.
 
 .. list-table::
    :header-rows: 1
@@ -770,18 +770,25 @@ Signals route on M1 to M7. M8 and M9 carry power only, and the supply pins are t
      - 0.018, every row
    * - M5
      - straps, and over each SRAM's M4 supply rails
-     - 0.12 at 5.4; 0.12 at 2.7 over the macros
+     - 0.12 at 5.4; 0.216 at 2.7 over the macros
    * - M6
      - straps
      - 0.288 at 5.4
    * - M7
      - straps that join M6 to the mesh
-     - 0.544 at 10.8
-   * - M8, M9
-     - power-only mesh
-     - 1.6 at 12.5
+     - 0.544 at 5.4
+   * - M8
+     - power-only mesh, in pairs on the feed rows
+     - 2.0 at 6.25
+   * - M9
+     - power-only mesh and supply pins
+     - 2.0 at 12.5
 
-The M6 to M7 and M8 to M9 vias are placed at a cut pitch of 0.078 and 0.114 um, because the default arrays break the via spacing rules of V6 and V8. Static IR drop is analysed at SS (0.63 V) with each 256x64 macro drawing 2.0 mW and each 128x64 macro 1.2 mW, fed at points every 50 um along the M9 straps of each net, where the modem's upper grid lands. The limit is 2% of the supply, 12.6 mV, on each of VDD and VSS. It is the tile's whole share, since the tile is one level.
+Static IR drop is analysed at SS (0.63 V) with each 256x64 macro drawing 2.0 mW and each 128x64 macro 1.2 mW, fed at points every 50 um along the M9 straps of each net, where the modem's upper grid lands. The limit is 2% of the supply, 12.6 mV, on each of VDD and VSS. It is the tile's whole share, since the tile is one level. The SRAMs draw 52 of the tile's 63 mW (run ``ir-1``), so the worst drop is always at a macro, and the rails and the M2 to M5 via stacks carry little current.
+
+The VDD straps of M9 are centred every 12.5 um from x = 12.5 um and the VSS straps 6.25 um east of them, so that the feed points (x = 25 + 50i for VDD, 31.25 + 50i for VSS, at y = 25 and 75) lie on their centres. The M8 straps are placed in VDD and VSS pairs every 6.25 um, with VDD centred 1.5 um below each feed row and VSS 1.5 um above it. The 2 um square of a feed point then overlaps an M8 strap of its own net. A feed point that must run along M9 to the next strap of its net loses millivolts on the way (15 to 17 mV on the two feeds next to ``u_lmem1`` in run ``ir-1``, 8 um from the strap). M8 and M9 stay at 2.0 um, the maximum width of both layers, and the M8 pairs keep the minimum spacing of 1.0 um. The M5 straps over the SRAMs are 0.216 um wide, the width at which the kit's wide via rules give four cuts to M6. They stay at a pitch of 2.7 um, because straps every 1.35 um lowered the worst drop by only 0.6 mV and raised the overflow of global routing by about 60% (runs ``ir-3``, ``ir-4`` and ``ir-7``).
+
+The M6 to M7 and M8 to M9 vias are placed at a cut pitch of 0.078 and 0.114 um, because the default arrays break the via spacing rules of V6 and V8.
 
 Clocks
 ------

@@ -18,9 +18,12 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-# 4:1 core, long edges north and south, at the starting utilization
+# 4:1 core, long edges north and south: the fixed outline, a trial outline from the environment, or
+# one sized at the starting utilization when neither is given
 if {[info exists ::env(CORE_SIZE)] && [llength $::env(CORE_SIZE)] == 2} {
     lassign $::env(CORE_SIZE) core_width core_height
+} elseif {[llength $core_size] == 2} {
+    lassign $core_size core_width core_height
 } else {
     set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
     set core_height [expr {sqrt($core_area / $core_aspect)}]

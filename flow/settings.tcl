@@ -1,6 +1,8 @@
 # floorplan
 set core_utilization 0.53
 set core_aspect 4.0
+# the outline fixed at RTL freeze (7f2951a), from the starting utilization of that scan-swapped netlist
+set core_size {397.764 99.360}
 set row_height 0.270
 set site_width 0.054
 set core_margin_x [expr {20 * $site_width}]
