@@ -69,13 +69,12 @@
       "+test=sic",
       "+test=modulations",
       "+test=backpressure",
-      "+test=core_reset",
-      "+test=apb_reset",
       "+test=malformed",
-      "+test=hupdate",
       "+test=states",
       "+test=exponents",
-      "+test=registers"
+      "+test=registers",
+      "+test=requests",
+      "+test=resets"
     ]
   },
   "spec": "doc/specification.rst",

@@ -20,6 +20,8 @@ arrives with RUN clear, at the write that sets RUN. It samples N0 and
 LLR_SHIFT and looks up its index's state then. A linear MMSE build writes
 its filter back after the events that follow it with race=True, which
 stand for a matrix completing between the build's read and its write-back.
+Any such matrix for the build's index drops the write-back, also when two of
+them leave the generation bit as the build read it.
 
 packets holds the expected packets, each a list of 64-bit beats, and
 packet_info their index, mode, modulation, zero flag and epoch. The epoch
@@ -127,6 +129,8 @@ class Tile:
         self.h_beats([(_tdata(h[r]), tuser if r == 0 else 0, r == 3) for r in range(4)], race)
 
     def _store_matrix(self, index, exponent, h):
+        if self.write_back is not None and self.write_back[0] == index:
+            self.write_back = (*self.write_back[:3], True)
         self.state[index] = CHANNEL
         self.generation[index] ^= 1
         self.channel[index] = (h, exponent)
@@ -184,7 +188,7 @@ class Tile:
             h, exponent = self.channel[index]
             result = array.detect_block(h, exponent, blk["y"], mode, self.n0)
             if mode == MMSE:
-                self.write_back = (index, self.generation[index], result["filter"])
+                self.write_back = (index, self.generation[index], result["filter"], False)
         else:
             self.err |= ERR_STATE
 
@@ -206,9 +210,9 @@ class Tile:
     def _commit(self):
         if self.write_back is None:
             return
-        index, generation, record = self.write_back
+        index, generation, record, overwritten = self.write_back
         self.write_back = None
-        if self.generation[index] == generation and self.state[index] == CHANNEL:
+        if not overwritten and self.generation[index] == generation and self.state[index] == CHANNEL:
             self.state[index] = FILTER
             self.filter[index] = record
         else:

@@ -23,6 +23,7 @@ module axis_source #(
   int gap_percent = 0;
   logic flush = 1'b0;
   int resume_group = 0;
+  int beat_limit = 1 << 30;
 
   // progress
   int group = 0;
@@ -88,7 +89,8 @@ module axis_source #(
       end else if (tvalid && !taken) begin
         next_valid = 1'b1;
       end else begin
-        next_valid = group < release_groups && group < group_count && $urandom_range(99) >= gap_percent;
+        next_valid = group < release_groups && group < group_count && position < beat_limit &&
+                     $urandom_range(99) >= gap_percent;
       end
 
       @(posedge clk);

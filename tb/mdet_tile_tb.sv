@@ -45,6 +45,7 @@ module mdet_tile_tb;
   logic clk = 1'b0;
   logic pclk = 1'b0;
   longint cycle = 0;
+  longint test_start = 0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period))
@@ -292,6 +293,12 @@ module mdet_tile_tb;
   end
 
   // apb master, driving a nanosecond after the rising edge and sampling at the falling edge
+  int apb_wait_limit = 0;
+  int apb_waited = 0;
+  int apb_longest_wait = 0;
+  realtime apb_start_at = 0;
+  realtime apb_done_at = 0;
+
   task automatic apb_access(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output logic slverr, output logic done,
                             input logic at_edge = 1'b0);
@@ -308,6 +315,7 @@ module mdet_tile_tb;
     apb_pwrite = write;
     apb_paddr = addr;
     apb_pwdata = wdata;
+    apb_start_at = $realtime;
     @(posedge pclk);
     #1;
     apb_penable = 1'b1;
@@ -320,14 +328,21 @@ module mdet_tile_tb;
         rdata = apb_prdata;
         slverr = apb_pslverr;
         done = 1'b1;
+        apb_done_at = $realtime;
         break;
       end
       waited++;
+      if (waited == apb_wait_limit + 1 && apb_wait_limit > 0)
+        error($sformatf("APB %s of 0x%03h waited more than %0d pclk cycles for apb_pready", write ? "write" : "read",
+              addr, apb_wait_limit));
       if (waited == 20000) begin
         error($sformatf("APB %s of 0x%03h never completed", write ? "write" : "read", addr));
         break;
       end
     end
+    apb_waited = waited;
+    if (done && waited > apb_longest_wait)
+      apb_longest_wait = waited;
     @(posedge pclk);
     #1;
     apb_psel = 1'b0;
@@ -532,7 +547,7 @@ module mdet_tile_tb;
   endtask
 
   // resets
-  task automatic core_reset(int hold_cycles, int resume_matrix, int resume_block);
+  task automatic core_reset(int hold_cycles, int resume_matrix, int resume_block, logic restart = 1'b1);
     @(posedge clk);
     $display("core reset at cycle %0d: %0d matrices and %0d blocks in, packet %0d at beat %0d, %0d matrix beats in",
              cycle, u_h_source.group, u_y_source.group, out_packet, out_beat,
@@ -540,8 +555,8 @@ module mdet_tile_tb;
     #0.1;
     rst_n = 1'b0;
     in_core_reset = 1'b1;
-    u_h_source.flush = 1'b1;
-    u_y_source.flush = 1'b1;
+    u_h_source.flush = restart;
+    u_y_source.flush = restart;
     u_h_source.resume_group = resume_matrix;
     u_y_source.resume_group = resume_block;
     repeat (4) @(posedge clk);
@@ -647,7 +662,7 @@ module mdet_tile_tb;
     backpressure = 2;
     release_blocks(params[PAR_PHASE + 1]);
     stuck = 0;
-    while (stuck < 600 && cycle < 200000) begin
+    while (stuck < 600 && cycle - test_start < 200000) begin
       @(negedge clk);
       stuck = y_axis_tvalid && !y_axis_tready ? stuck + 1 : 0;
     end
@@ -673,7 +688,7 @@ module mdet_tile_tb;
     release_matrices(params[PAR_PHASE + 4]);
     wait_matrices(params[PAR_PHASE + 4]);
     release_blocks(params[PAR_PHASE + 5]);
-    while ((out_packet <= params[PAR_PHASE + 3] || out_beat < 3) && cycle < 300000)
+    while ((out_packet <= params[PAR_PHASE + 3] || out_beat < 3) && cycle - test_start < 300000)
       @(posedge clk);
     backpressure = 2;
     repeat (800) @(posedge clk);
@@ -711,11 +726,11 @@ module mdet_tile_tb;
     release_matrices(params[PAR_SPECIAL]);
     wait_matrices(params[PAR_SPECIAL]);
     release_blocks(params[PAR_PHASE + 1]);
-    while ((out_packet < 2 || out_beat < 5) && cycle < 100000)
+    while ((out_packet < 2 || out_beat < 5) && cycle - test_start < 100000)
       @(posedge clk);
     beats_before = u_h_source.accepted_beats;
     release_matrices(params[PAR_PHASE]);
-    while (u_h_source.accepted_beats < beats_before + 2 && cycle < 100000)
+    while (u_h_source.accepted_beats < beats_before + 2 && cycle - test_start < 100000)
       @(posedge clk);
     if (u_y_source.group >= params[PAR_PHASE + 1])
       error("every block was in before the reset, so the reset did not fall in mid-traffic");
@@ -736,7 +751,7 @@ module mdet_tile_tb;
       error("APB_STATUS.CORE_IN_RESET never rose during the core reset");
 
     // the first beats are taken in the first ready cycle
-    while ((u_h_source.first_accept_cycle == 0 || u_y_source.first_accept_cycle == 0) && cycle < 300000)
+    while ((u_h_source.first_accept_cycle == 0 || u_y_source.first_accept_cycle == 0) && cycle - test_start < 300000)
       @(posedge clk);
     if (u_h_source.first_accept_cycle != u_h_source.first_ready_cycle)
       error($sformatf("h_axis first ready at cycle %0d after the reset, first beat taken at %0d",
@@ -850,7 +865,7 @@ module mdet_tile_tb;
         end
       end
       begin
-        while (out_packet < 2 && cycle < 100000)
+        while (out_packet < 2 && cycle - test_start < 100000)
           @(posedge clk);
         @(posedge pclk);
         while (!apb_penable)
@@ -933,10 +948,375 @@ module mdet_tile_tb;
     finish_phase(1);
   endtask
 
-  initial begin
-    $timeformat(-9, 3, " ns", 0);
-    if (!$value$plusargs("test=%s", test))
-      test = "workload";
+  // blocks queued on an index are detected with the matrix it held when they were complete
+  task automatic test_order();
+    int queued;
+    logic [31:0] status;
+    start_tile();
+    backpressure = 0;
+    release_matrices(params[PAR_SPECIAL]);
+    wait_matrices(params[PAR_SPECIAL]);
+
+    // blocks on one index fill the vector store behind a stalled output
+    queued = params[PAR_SPECIAL + 1];
+    backpressure = 2;
+    release_blocks(queued);
+    wait_blocks_in(queued);
+    repeat (600) @(posedge clk);
+    @(negedge clk);
+    if (y_axis_tready)
+      error("y_axis_tready is high with the queued blocks in, so the vector store is not full");
+    apb_read(REG_STATUS, status);
+    $display("%0d blocks in with the output stalled, STATUS 0x%08h", u_y_source.group, status);
+    if (status[11:8] < 7)
+      error($sformatf("STATUS.BLOCKS_STORED read %0d with the vector store full and one block in the detector",
+            status[11:8]));
+
+    // matrices for other indices are written past them
+    release_matrices(params[PAR_SPECIAL + 2]);
+    wait_matrices(params[PAR_SPECIAL + 2], 200);
+    check_reg(REG_STATUS, status, "STATUS after the matrices for other indices");
+    if (out_beats != 0)
+      error("llr_axis beats taken while tready was low");
+
+    // a new matrix for the queued blocks' index, then one more block on it
+    release_matrices(params[PAR_SPECIAL + 2] + 1);
+    repeat (400) @(posedge clk);
+    release_blocks(queued + 1);
+    repeat (200) @(posedge clk);
+    backpressure = 1;
+    stall_percent = 30;
+    release_blocks(params[PAR_PHASE + 1]);
+    finish_phase(0);
+  endtask
+
+  task automatic test_wb_twice();
+    start_tile();
+    backpressure = 0;
+    release_matrices(params[PAR_SPECIAL]);
+    wait_matrices(params[PAR_SPECIAL]);
+    release_blocks(params[PAR_SPECIAL + 1]);
+    wait_blocks_in(params[PAR_SPECIAL + 1]);
+
+    // both matrices complete within the build, which takes over a hundred cycles
+    repeat (params[PAR_DELAY]) @(posedge clk);
+    release_matrices(params[PAR_SPECIAL] + params[PAR_SPECIAL + 2]);
+    wait_matrices(params[PAR_SPECIAL] + params[PAR_SPECIAL + 2], 40);
+    if (out_beats != 0)
+      error("the first block's packet began before both matrices were in");
+    release_blocks(params[PAR_PHASE + 1]);
+    finish_phase(0);
+  endtask
+
+  // a core reset pulse on rst_n that falls pulse_edge clk edges after a pclk edge, against an N0 write that starts
+  // access_pclk pclk edges after the same edge
+  int writes_refused = 0;
+  int writes_kept = 0;
+  int writes_reset = 0;
+
+  task automatic reset_against_write(int pulse_edge, real low_ns, int access_pclk, logic [31:0] value);
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] n0;
+    logic slverr;
+    logic done;
+    realtime fall;
+    realtime offset;
+    string when;
+    @(posedge pclk);
+    fork
+      begin
+        repeat (access_pclk) @(posedge pclk);
+        #1;
+        apb_access(1'b1, REG_N0, value, data, slverr, done, 1'b1);
+      end
+      begin
+        repeat (pulse_edge) @(posedge clk);
+        #0.1;
+        rst_n = 1'b0;
+        fall = $realtime;
+        #(low_ns);
+        rst_n = 1'b1;
+      end
+    join
+    when = fall < apb_start_at ? "before" : fall > apb_done_at ? "after" : "during";
+    offset = fall - apb_start_at;
+    repeat (120) @(posedge clk);
+    wait_core_ready();
+    apb_read(REG_APB_STATUS, status);
+    apb_read(REG_N0, n0);
+    $display("rst_n low for %0.2f ns %s the N0 write (%0.2f ns from its start): done %0b, pslverr %0b, APB_STATUS 0x%0h, N0 0x%08h",
+             low_ns, when, offset, done, slverr, status, n0);
+    if (!done) begin
+      error("the N0 write never completed");
+    end else if (slverr) begin
+      writes_refused++;
+      if (n0 !== 32'h0001_0000)
+        error($sformatf("the N0 write was refused %s the reset and still wrote 0x%08h", when, n0));
+      if (status !== 32'h2)
+        error($sformatf("APB_STATUS read 0x%08h after a refused write", status));
+    end else begin
+      if (n0 === value)
+        writes_kept++;
+      else
+        writes_reset++;
+      if (status !== 32'h0)
+        error($sformatf("APB_STATUS read 0x%08h after a write without error", status));
+      if (when == "before" && n0 !== value)
+        error($sformatf("the N0 write after the reset completed without error and N0 read 0x%08h", n0));
+      else if (when == "after" && n0 !== 32'h0001_0000)
+        error($sformatf("N0 read 0x%08h after a core reset that followed its write", n0));
+      else if (n0 !== value && n0 !== 32'h0001_0000)
+        error($sformatf("N0 read 0x%08h after writing 0x%08h", n0, value));
+    end
+    apb_write(REG_APB_STATUS, 32'h2);
+  endtask
+
+  // APB_STATUS read every second pclk cycle across a one-cycle pulse on rst_n
+  task automatic poll_core_reset(int pulse_edge);
+    logic [31:0] status;
+    logic slverr;
+    logic done;
+    int seen;
+    seen = 0;
+    @(posedge pclk);
+    #1;
+    fork
+      begin
+        repeat (pulse_edge) @(posedge clk);
+        #0.1;
+        rst_n = 1'b0;
+        #(clk_period);
+        rst_n = 1'b1;
+      end
+      for (int poll = 0; poll < 24; poll++) begin
+        apb_access(1'b0, REG_APB_STATUS, '0, status, slverr, done, 1'b1);
+        if (!done || slverr || status[31:1] != 0)
+          error($sformatf("APB_STATUS read 0x%08h, done %0b, pslverr %0b, during a core reset", status, done, slverr));
+        seen += status[0];
+      end
+    join
+    if (seen < 2)
+      error($sformatf("APB_STATUS.CORE_IN_RESET was 1 in %0d reads, one every second pclk cycle, for a pulse %0d clk edges in",
+            seen, pulse_edge));
+    wait_core_ready();
+  endtask
+
+  task automatic test_short_core_reset();
+    start_tile();
+    backpressure = 0;
+    writes_refused = 0;
+    writes_kept = 0;
+    writes_reset = 0;
+
+    // one-cycle pulses swept across the write, from well before its start to after its completion
+    for (int edge_number = 0; edge_number <= 200; edge_number += 3)
+      reset_against_write(edge_number, clk_period, 12, 32'h0000_2000 + edge_number);
+    $display("one-cycle pulses: %0d writes refused, %0d kept, %0d cleared by the reset after them",
+             writes_refused, writes_kept, writes_reset);
+    if (writes_refused == 0 || writes_kept == 0 || writes_reset == 0)
+      error("the sweep missed one of refused, kept and reset writes");
+
+    // 15 ns pulses with the write starting while rst_n is low
+    for (int edge_number = 86; edge_number <= 95; edge_number += 3)
+      reset_against_write(edge_number, 15.0, 12, 32'h0000_3000 + edge_number);
+
+    for (int edge_number = 8; edge_number < 24; edge_number++)
+      poll_core_reset(edge_number);
+
+    packets_since_reset = 0;
+    check_reg(REG_CTRL, 32'h0, "CTRL after the pulses");
+    configure(params[PAR_N0], params[PAR_LLR_SHIFT]);
+    run_tile();
+    run_phase(0);
+  endtask
+
+  // an APB reset abandons a configuration-memory write that waits for the block boundary
+  localparam int CANCEL_ADDR = 10;
+
+  task automatic test_apb_reset_cancel();
+    logic [31:0] data;
+    logic slverr;
+    logic done;
+    start_tile();
+    backpressure = 0;
+    release_matrices(params[PAR_SPECIAL]);
+    wait_matrices(params[PAR_SPECIAL]);
+    apb_write(REG_CMEM_ADDR, CANCEL_ADDR);
+    apb_write(REG_CMEM_WDATA_LO, ~cmem_image[CANCEL_ADDR][31:0]);
+    release_blocks(1);
+    wait_blocks_in(1);
+    repeat (params[PAR_SPECIAL + 1]) @(posedge clk);
+    fork
+      begin
+        apb_access(1'b1, REG_CMEM_WDATA_HI, ~cmem_image[CANCEL_ADDR][63:32], data, slverr, done);
+        if (done)
+          error($sformatf("the configuration write completed across the APB reset, pslverr %0b", slverr));
+      end
+      begin
+        repeat (8) @(negedge pclk);
+        if (!apb_psel || apb_pready || out_packet != 0)
+          error("the configuration write did not wait for the block boundary");
+        @(posedge pclk);
+        #1;
+        presetn = 1'b0;
+        #20;
+        presetn = 1'b1;
+      end
+    join
+
+    // the next write completes with its own effect, and nothing else has changed
+    apb_access(1'b1, REG_N0, params[PAR_SPECIAL + 2], data, slverr, done);
+    if (!done || slverr)
+      error($sformatf("N0 write after the APB reset: done %0b, pslverr %0b", done, slverr));
+    check_reg(REG_N0, params[PAR_SPECIAL + 2], "N0 after the APB reset");
+    check_reg(REG_APB_STATUS, 32'h0, "APB_STATUS after the APB reset");
+    check_reg(REG_CTRL, 32'h1, "CTRL after the APB reset");
+    check_reg(REG_LLR_SHIFT, params[PAR_LLR_SHIFT], "LLR_SHIFT after the APB reset");
+    check_reg(REG_PROG, params[PAR_PROG], "PROG after the APB reset");
+    check_reg(REG_CMEM_ADDR, CANCEL_ADDR, "CMEM_ADDR after the abandoned write");
+    check_reg(REG_CMEM_WDATA_LO, ~cmem_image[CANCEL_ADDR][31:0], "CMEM_WDATA_LO after the abandoned write");
+    release_blocks(params[PAR_PHASE + 1]);
+    finish_phase(0);
+    check_cmem(128);
+  endtask
+
+  // nothing starts before software sets RUN, after power-up and after a core reset alone
+  localparam int CMEM_WAIT_LIMIT = 8;
+
+  task automatic test_run_gate();
+    logic [31:0] data;
+    longint beats_before;
+    load_data();
+    power_up();
+    check_reset_values();
+    backpressure = 0;
+
+    // a matrix and a block before the configuration memory is loaded
+    release_matrices(params[PAR_PHASE]);
+    wait_matrices(params[PAR_PHASE]);
+    release_blocks(params[PAR_PHASE + 1]);
+    wait_blocks_in(params[PAR_PHASE + 1]);
+    repeat (1000) @(posedge clk);
+    check_reg(REG_STATUS, params[PAR_PHASE + 1] << 8, "STATUS with RUN clear after power-up");
+
+    // configuration-memory accesses do not wait for a block
+    apb_wait_limit = CMEM_WAIT_LIMIT;
+    apb_longest_wait = 0;
+    apb_write(REG_CMEM_ADDR, 32'h0);
+    for (int a = 0; a < 4; a++) begin
+      apb_read(REG_CMEM_RDATA_LO, data);
+      apb_read(REG_CMEM_RDATA_HI, data);
+    end
+    load_cmem();
+    check_cmem(128);
+    apb_wait_limit = 0;
+    $display("longest wait for apb_pready with RUN clear: %0d pclk cycles", apb_longest_wait);
+    configure(params[PAR_N0], params[PAR_LLR_SHIFT]);
+    repeat (1500) @(posedge clk);
+    if (out_beats != 0)
+      error("llr_axis gave a beat before RUN was set after power-up");
+    check_reg(REG_STATUS, params[PAR_PHASE + 1] << 8, "STATUS after N0 is written with RUN clear");
+    check_reg(REG_CTRL, 32'h0, "CTRL before RUN is set");
+    run_tile();
+    finish_phase(0);
+
+    // core reset alone in mid-traffic
+    backpressure = 1;
+    stall_percent = 40;
+    release_matrices(params[PAR_PHASE + 2]);
+    wait_matrices(params[PAR_PHASE + 2]);
+    release_blocks(params[PAR_PHASE + 3]);
+    while ((out_packet < params[PAR_PHASE + 1] + 2 || out_beat < 5) && cycle - test_start < 200000)
+      @(posedge clk);
+    if (u_y_source.group >= params[PAR_PHASE + 3])
+      error("every block was in before the reset, so the reset did not fall in mid-traffic");
+    core_reset(params[PAR_DELAY], params[PAR_PHASE + 2], params[PAR_PHASE + 3]);
+    backpressure = 0;
+    wait_core_ready();
+    check_reg(REG_CTRL, 32'h0, "CTRL after core reset");
+    check_reg(REG_N0, 32'h0001_0000, "N0 after core reset");
+    check_reg(REG_LLR_SHIFT, 32'h3, "LLR_SHIFT after core reset");
+
+    // traffic waits until N0 is written and RUN is set again
+    beats_before = out_beats;
+    release_matrices(params[PAR_PHASE + 4]);
+    wait_matrices(params[PAR_PHASE + 4]);
+    release_blocks(params[PAR_PHASE + 5]);
+    wait_blocks_in(params[PAR_PHASE + 5]);
+    repeat (1000) @(posedge clk);
+    check_reg(REG_STATUS, (params[PAR_PHASE + 5] - params[PAR_PHASE + 3]) << 8, "STATUS with RUN clear after core reset");
+    configure(params[PAR_EXTRA + 4], params[PAR_EXTRA + 5]);
+    repeat (1500) @(posedge clk);
+    if (out_beats != beats_before)
+      error("llr_axis gave a beat before RUN was set after the core reset");
+    check_reg(REG_STATUS, (params[PAR_PHASE + 5] - params[PAR_PHASE + 3]) << 8, "STATUS after N0 is written with RUN clear");
+    run_tile();
+    finish_phase(2);
+  endtask
+
+  // a core reset cuts a matrix and a block, and their sources go on with the rest
+  task automatic test_cut_stream();
+    start_tile();
+    backpressure = 0;
+    run_phase(0);
+
+    u_h_source.beat_limit = u_h_source.first[u_h_source.group] + params[PAR_SPECIAL];
+    u_y_source.beat_limit = u_y_source.first[u_y_source.group] + params[PAR_SPECIAL + 1];
+    release_matrices(params[PAR_PHASE + 2]);
+    release_blocks(params[PAR_PHASE + 3]);
+    while ((u_h_source.position < u_h_source.beat_limit || u_y_source.position < u_y_source.beat_limit) &&
+           cycle - test_start < 100000)
+      @(posedge clk);
+    repeat (10) @(posedge clk);
+    core_reset(40, params[PAR_PHASE], params[PAR_PHASE + 1], 1'b0);
+    u_h_source.beat_limit = 1 << 30;
+    u_y_source.beat_limit = 1 << 30;
+
+    // the remainders and the next matrix and block are in, and wait for RUN
+    wait_matrices(params[PAR_PHASE + 2]);
+    wait_blocks_in(params[PAR_PHASE + 3]);
+    repeat (300) @(posedge clk);
+    if (out_packet != params[PAR_PHASE + 1] || out_beat != 0)
+      error("llr_axis gave a beat before RUN was set after the core reset");
+    wait_core_ready();
+    check_reg(REG_STATUS, (params[PAR_PHASE + 3] - params[PAR_PHASE + 1]) << 8, "STATUS with the remainder and the next block stored");
+    check_reg(REG_ERR, params[PAR_ERR + 1], "ERR after the remainders");
+    configure(params[PAR_EXTRA + 2], params[PAR_EXTRA + 3]);
+    run_tile();
+    finish_phase(1);
+  endtask
+
+  // state that a test leaves behind, cleared before the next test of a group
+  task automatic reset_bench();
+    checking = 1'b0;
+    backpressure = 0;
+    stall_percent = 50;
+    stall_left = 0;
+    apb_wait_limit = 0;
+    out_packet = 0;
+    out_beat = 0;
+    out_beats = 0;
+    packets_done = 0;
+    packets_since_reset = 0;
+    u_h_source.release_groups = 0;
+    u_y_source.release_groups = 0;
+    u_h_source.gap_percent = 0;
+    u_y_source.gap_percent = 0;
+    u_h_source.beat_limit = 1 << 30;
+    u_y_source.beat_limit = 1 << 30;
+    u_h_source.resume_group = 0;
+    u_y_source.resume_group = 0;
+    u_h_source.flush = 1'b1;
+    u_y_source.flush = 1'b1;
+    repeat (2) @(posedge clk);
+    u_h_source.flush = 1'b0;
+    u_y_source.flush = 1'b0;
+    test_start = cycle;
+  endtask
+
+  // a run is one test, or a group of tests one after the other, each from power-up
+  task automatic run_test();
     case (test)
       "workload": test_workload();
       "mrc", "sic", "modulations", "malformed", "states", "exponents": test_phases();
@@ -945,9 +1325,37 @@ module mdet_tile_tb;
       "apb_reset": test_apb_reset();
       "hupdate": test_hupdate();
       "registers": test_registers();
+      "order": test_order();
+      "wb_twice": test_wb_twice();
+      "short_core_reset": test_short_core_reset();
+      "apb_reset_cancel": test_apb_reset_cancel();
+      "run_gate": test_run_gate();
+      "cut_stream": test_cut_stream();
       default: error($sformatf("no test named %s", test));
     endcase
     check_all_out();
+  endtask
+
+  initial begin
+    string run;
+    string group [$];
+    $timeformat(-9, 3, " ns", 0);
+    if (!$value$plusargs("test=%s", run))
+      run = "workload";
+    case (run)
+      "requests": group = '{"hupdate", "wb_twice", "order", "run_gate"};
+      "resets": group = '{"core_reset", "apb_reset", "short_core_reset", "apb_reset_cancel", "cut_stream"};
+      default: group = '{run};
+    endcase
+    foreach (group[i]) begin
+      test = group[i];
+      if (i > 0)
+        reset_bench();
+      run_test();
+      if (group.size() > 1)
+        $display("%s: done at cycle %0d with %0d errors so far", test, cycle, errors);
+    end
+    test = run;
     repeat (10) @(posedge clk);
     if (errors == 0) begin
       $display("%s: %0d packets, %0d LLR beats checked", test, packets_done, out_beats);

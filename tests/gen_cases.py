@@ -35,6 +35,13 @@ PAR_WORDS = 64
 # cycles from the last beat of a linear MMSE block to the release of the matrix that races its build
 RACE_DELAY = 40
 
+# blocks that fill the vector store while the output is stalled: three in the LLR buffers, one stopped in the
+# detector, which keeps its place in the store, and seven more there
+ORDER_QUEUED = 11
+
+# matrix and block beats taken before the core reset that cuts them
+CUT_BEATS = (2, 10)
+
 
 def pam(bits):
     """One real dimension of the TS 38.211 mapping, bits b0, b2, ... of the dimension in order."""
@@ -598,6 +605,152 @@ def registers(case):
     case.close_phase()
 
 
+def order(case):
+    """Blocks queued on an index keep its old matrix when a new one arrives behind them, and matrices for other
+    indices pass them."""
+    gain = 0.1
+    n0 = noise_for(gain, QAM16)
+    case.configure(n0, 3)
+    i, k, m, p = distinct_indices(case, 4)
+    first, second = Channel(case.rng, gain), Channel(case.rng, gain)
+    case.matrix(i, first)
+    case.matrix(k, Channel(case.rng, gain))
+    case.params[PAR_SPECIAL] = 2
+    for number in range(ORDER_QUEUED):
+        case.block(i, [MRC, SIC][number % 2], [QPSK, QAM16][number // 2 % 2], first, n0)
+    case.params[PAR_SPECIAL + 1] = ORDER_QUEUED
+    others = {index: Channel(case.rng, gain) for index in (k, m, p)}
+    for index, channel in others.items():
+        case.matrix(index, channel)
+    case.params[PAR_SPECIAL + 2] = 5
+    case.matrix(i, second)
+    case.block(i, MMSE, QAM16, second, n0)
+    for index, channel in others.items():
+        case.block(index, MRC, QAM16, channel, n0)
+    case.close_phase()
+
+
+def wb_twice(case):
+    gain = 0.1
+    n0 = noise_for(gain, QAM256)
+    case.configure(n0, 3)
+    i, k = distinct_indices(case, 2)
+    old, other, first, second = (Channel(case.rng, gain) for _ in range(4))
+    case.matrix(i, old)
+    case.matrix(k, other)
+    case.params[PAR_SPECIAL] = 2
+    case.block(i, MMSE, QAM256, old, n0)
+    case.params[PAR_SPECIAL + 1] = 1
+    case.params[PAR_DELAY] = RACE_DELAY
+
+    # two matrices in one build: the write-back is dropped although the generation bit is back where it was
+    case.matrix_during_build(i, first)
+    case.matrix_during_build(i, second)
+    case.params[PAR_SPECIAL + 2] = 2
+    case.block(i, MMSE, QAM256, second, n0)
+    case.block(i, MMSE, QAM64, second, n0)
+    case.block(k, MMSE, QAM256, other, n0)
+    case.close_phase()
+
+
+def short_core_reset(case):
+    """Core reset pulses against register writes come first and leave nothing behind, then one phase of traffic."""
+    case.core_reset()
+    gain = 0.1
+    n0 = noise_for(gain, QAM64)
+    case.configure(n0, 3)
+    i, k = distinct_indices(case, 2)
+    channels = {index: Channel(case.rng, gain) for index in (i, k)}
+    for index, channel in channels.items():
+        case.matrix(index, channel)
+    case.block(i, MMSE, QAM64, channels[i], n0)
+    case.block(k, MRC, QAM16, channels[k], n0)
+    case.block(i, MMSE, QPSK, channels[i], n0)
+    case.close_phase()
+
+
+def apb_reset_cancel(case):
+    gain = 0.1
+    case.configure(noise_for(gain, QAM256), 3)
+    i, k = distinct_indices(case, 2)
+    channels = {index: Channel(case.rng, gain) for index in (i, k)}
+    for index, channel in channels.items():
+        case.matrix(index, channel)
+    case.params[PAR_SPECIAL] = 2
+    case.block(i, MMSE, QAM256, channels[i], noise_for(gain, QAM256))
+    case.params[PAR_SPECIAL + 1] = 10
+
+    # N0 written after the APB reset reaches the blocks that start after it
+    case.params[PAR_SPECIAL + 2] = n0_register(noise_for(gain, QAM64, 3.0))
+    case.reference.write("N0", case.params[PAR_SPECIAL + 2])
+    case.block(k, MMSE, QAM64, channels[k], noise_for(gain, QAM64))
+    case.block(i, MMSE, QAM16, channels[i], noise_for(gain, QAM16))
+    case.block(k, MMSE, QAM256, channels[k], noise_for(gain, QAM256))
+    case.close_phase()
+
+
+def run_gate(case):
+    """Traffic before software has set RUN, after power-up and after a core reset alone."""
+    gain = 0.1
+    i, j, k, m = distinct_indices(case, 4)
+    first = Channel(case.rng, gain)
+    case.matrix(i, first)
+    case.block(i, MMSE, QAM64, first, noise_for(gain, QAM64))
+    case.configure(noise_for(gain, QAM64), 3)
+    case.close_phase()
+
+    channels = {index: Channel(case.rng, gain) for index in (j, k)}
+    for index, channel in channels.items():
+        case.matrix(index, channel)
+    for number in range(16):
+        index, mode = [(j, MMSE), (k, MRC), (j, MMSE), (k, SIC)][number % 4]
+        case.block(index, mode, QAM64, channels[index], noise_for(gain, QAM64))
+    case.end_phase()
+    case.params[PAR_DELAY] = 64
+
+    case.core_reset()
+    fresh = Channel(case.rng, gain)
+    case.matrix(m, fresh)
+    case.block(m, SIC, QAM16, fresh, noise_for(gain, QAM16))
+    case.block(m, MMSE, QAM256, fresh, noise_for(gain, QAM256))
+    case.configure(noise_for(gain, QAM256, 5.0), 5)
+    case.close_phase()
+
+
+def cut_stream(case):
+    """A core reset cuts a matrix and a block whose sources go on with the rest of them."""
+    gain = 0.1
+    n0 = noise_for(gain, QAM64)
+    case.configure(n0, 3)
+    a, b, c = distinct_indices(case, 3)
+    channels = {index: Channel(case.rng, gain) for index in (a, b, c)}
+    case.matrix(a, channels[a])
+    case.block(a, MMSE, QAM64, channels[a], n0)
+    case.block(a, MMSE, QPSK, channels[a], n0)
+    case.close_phase()
+
+    matrix = case.matrix_beats(b, channels[b].exponent, channels[b].rows)
+    data = Block(case.rng, channels[a], QAM16, n0)
+    block = case.block_beats(a, MMSE, QAM16, data.vectors)
+
+    # the remainder's first beat reads as a header of another modulation, which sets its packet's length
+    tdata, tuser, tlast = block[CUT_BEATS[1]]
+    block[CUT_BEATS[1]] = (tdata, (tuser & 0xF000) | (QAM256 << 10) | (MRC << 8) | a, tlast)
+    case.y_beats[len(case.y_beats) - 32 + CUT_BEATS[1]] = block[CUT_BEATS[1]]
+    case.params[PAR_SPECIAL], case.params[PAR_SPECIAL + 1] = CUT_BEATS
+
+    case.reference.h_beats(matrix[:CUT_BEATS[0]])
+    case.reference.y_beats(block[:CUT_BEATS[1]])
+    case.core_reset()
+    case.reference.h_beats(matrix[CUT_BEATS[0]:])
+    case.reference.y_beats(block[CUT_BEATS[1]:])
+    case.bits.append(data.bits)
+    case.matrix(c, channels[c])
+    case.block(c, MMSE, QAM64, channels[c], n0)
+    case.configure(n0, 3)
+    case.close_phase()
+
+
 def array_steps(h, e, n0, mode):
     """Diagonal of the matrix under inversion after every pivot step, in the order the sequencer takes them."""
     sweep = array.Sweep(array.gram(h, noise_operand(n0, e), mode))
@@ -663,7 +816,7 @@ def array_blocks():
 
 
 RUNS = [workload, mrc, sic, modulations, backpressure, core_reset, apb_reset, malformed, hupdate, states, exponents,
-        registers]
+        registers, order, wb_twice, short_core_reset, apb_reset_cancel, run_gate, cut_stream]
 
 
 def main():
