@@ -1,7 +1,7 @@
 Design review of the tile plan
 ==============================
 
-The plan was checked before design work by working concrete cases through it: ordinary block traffic, limits and mode changes, and the timing, area and clock budgets. Each finding below has a failing case, the change made to the plan, and the test or run that covers it. Test names are runs of the top-level testbench (``+test=NAME``) unless stated otherwise.
+The plan was checked before design work by working concrete cases through it: ordinary block traffic, limits and mode changes, and the timing, area and clock budgets. Each finding below has a failing case, the change made to the plan, and the test or run that covers it. Test names are runs of the top-level testbench (``+test=NAME``) unless stated otherwise. The runs ``requests`` and ``resets`` each run several tests one after the other, each from power-up, and the part named in brackets is the test that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +16,7 @@ The plan was checked before design work by working concrete cases through it: or
      - Block n+1 reads ``H(5)`` for its build while block n equalizes. A new ``H(5)`` arrives and is written. Block n+1 then writes its filter, built from the old matrix, over the new one, and every later block on index 5 uses a stale filter without a flag.
      - high
      - A generation bit for each index. A write-back whose matrix was replaced after the build read it is dropped and sets ``ERR.WB_DROP``.
-     - ``+test=hupdate``
+     - ``+test=requests`` (its ``hupdate`` part)
    * - R2
      - The 128-cycle build counted only multiplier issue cycles. With broadcast, drain and register-file write it is 44 + 4P cycles, so P = 22 gives 260 cycles a block (98.5 M vectors/s).
      - medium
@@ -51,7 +51,7 @@ The plan was checked before design work by working concrete cases through it: or
      - Firmware holds ``rst_n`` low and writes N0 over APB. The core never acknowledges, ``apb_pready`` stays low and the bus hangs.
      - medium
      - The core reset status is synchronised into ``pclk``. Such accesses complete with ``apb_pslverr`` and no effect, and set a sticky flag.
-     - ``+test=core_reset``
+     - ``+test=resets`` (its ``core_reset`` part)
    * - R9
      - Sixteen elements need about 6,600 um2 of cells, 70% of a 106 um array band before buffers, so the array spreads into its neighbours and the bus-length claim fails.
      - high
@@ -78,11 +78,53 @@ The plan was checked before design work by working concrete cases through it: or
      - The outline is sized from the scan-swapped netlist, and only control state is reset.
      - trial synthesis cell count and utilization record in runs/
 
+A second reading of the plan against the requirements worked six cases of requests and resets through it. Each case below held for the plan. Where the design already handled it, the fix column says so, and the case was still given a directed test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14
+     - Index 5 holds ``H0``, and a block measured under it waits in the vector store behind seven others. ``H1`` for index 5 arrives and is written at once, so the waiting block is detected with ``H1``, without a flag. Nothing at the ports tells the estimator when a block has read its index.
+     - high
+     - A complete matrix waits, with ``h_axis_tready`` low once its buffer is full, until every block that was complete before it on its index has read that index. Blocks and matrices on one index take effect in the order in which they are complete.
+     - ``+test=requests`` (its ``order`` part), which fails on the RTL before the fix
+   * - R15
+     - Two matrices for one index arrive during a linear MMSE build on it. The generation bit flips twice and matches the value that the build read, so the filter from the oldest matrix is written back over the newest.
+     - high
+     - Already handled in the RTL: the matrix input tracks the last two reads and marks a tracked index as written at every matrix, which drops the write-back. The reference model had the same fault and now drops it too.
+     - ``+test=requests`` (``wb_twice``)
+   * - R16
+     - A core reset of two ``clk`` cycles falls between ``pclk`` edges, so ``APB_STATUS.CORE_IN_RESET`` never shows it, and an access that was crossing to the core when the reset began arrives after it and is performed without an error.
+     - medium
+     - The internal core reset lasts at least 48 ``clk`` cycles (60 ns), which the APB domain always sees and which outlasts the request's crossing. An error always means that the access had no effect.
+     - ``+test=resets`` (``short_core_reset``), which fails on the RTL before the fix
+   * - R17
+     - An APB write to the configuration memory waits for a block boundary. ``presetn`` is pulsed and the master writes ``N0``. The waiting write would then complete the new transfer.
+     - medium
+     - Already handled: the core drops a waiting access when its synchronised request falls, and the internal APB reset lasts at least two ``pclk`` cycles, long enough for the fall to be seen.
+     - ``+test=resets`` (``apb_reset_cancel``)
+   * - R18
+     - Matrices and blocks arrive after power-up before software has loaded the configuration memory, so the sequencer runs random words and holds the memory, and after a core reset alone blocks resume with the reset value of ``N0``.
+     - medium
+     - Already handled: ``CTRL.RUN`` is cleared by the core reset, no block starts while it is 0, and configuration-memory accesses then complete at once.
+     - ``+test=requests`` (``run_gate``)
+   * - R19
+     - After a core reset alone, a source that is not reset sends the rest of a cut matrix or block, which the tile takes as a new one.
+     - low
+     - Already handled for alignment: every matrix and block ends at its ``tlast``, so the remainder of a matrix is dropped with ``ERR.H_FRAME`` and the remainder of a block gives one zero packet with ``ERR.Y_FRAME``, and the next ones are received whole. The interface document states this outcome.
+     - ``+test=resets`` (``cut_stream``)
+
 Lesser points, also taken into the plan:
 
-- ``apb_pready`` is low while the APB domain is in reset, so a transfer started in the first cycle after ``presetn`` rises waits (``+test=apb_reset``).
+- ``apb_pready`` is low while the APB domain is in reset, so a transfer started in the first cycle after ``presetn`` rises waits (``+test=resets``, its ``apb_reset`` part).
 - A core reset cuts an ``llr_axis`` packet without ``tlast``, and the interface document states how the decoder must treat it (``+test=backpressure``).
-- An APB access to the configuration memory waits for the sequencer's block boundary (``+test=workload`` loads the memory while idle; ``+test=apb_reset`` reads it back during traffic).
+- An APB access to the configuration memory waits for the sequencer's block boundary (``+test=workload`` loads the memory while idle; the ``apb_reset`` part of ``+test=resets`` reads it back during traffic).
 - Reads of the vector store win over writes, with ``y_axis_tready`` low in that cycle (every run with back-to-back blocks).
 - The power grid needs M7 straps to join M6 to the M8 and M9 mesh (power grid script).
 - Static IR drop is analysed from feed points on a 50 um grid, not from whole straps (sign-off configuration).
