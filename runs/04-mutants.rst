@@ -37,3 +37,5 @@ The sign-off command did not try the survivors for differences that no output us
      - the sample is read only after the cycle that takes a block, which loads the current value in both designs
 
 Mutant 104 could be told apart by a program other than the specification's image, which the reference model cannot predict, so no test of it was written. The check stays open in ``signoff/pending`` at 24 of 30.
+
+The check was run again (run ``so-mut``) on the RTL of 6d70852 with the bench of d813c80, which adds the directed tests of R14 to R19 of the design review. It drew the same mutants and left the same eight survivors, 24 of 30 over all modules and 18 of 20 in control logic, and again did not try the survivors for unused differences ("the design is too large").

@@ -96,3 +96,63 @@ Each row is a run that reached a stage and decided something. Setup figures are 
      - not finished (stale GDS)
      - \-
      - 05-first-signoff.rst
+   * - ``lead-base``
+     - 7f2951a, 62af555 with the scan_en tree change
+     - GDS
+     - +29.9
+     - 0
+     - +6.7 FF, both modes
+     - 1,304 tracks (global route)
+     - 1 router (M1 corner spacing); deck 1 marker outside the stock list in 118 windows (``drc-1``)
+     - \-
+     - 07-drc.rst
+   * - ``lead-r5``
+     - 5b97b88, b50a8b1; core sized again from the netlist (40,117 um2 die), since superseded
+     - ECO stage and GDS
+     - +16.7
+     - 0
+     - +9.1 FF, both modes (-1.3 FF and -14.8 SS shift before the ECO stage)
+     - 1,505 tracks (global route)
+     - 0 router
+     - 14,617
+     - this table
+   * - ``drc-2``, ``drc-3``
+     - 5b97b88, 328dd50 flow change uncommitted
+     - GDS, deck on windows
+     - +22.6, +18.8
+     - 0
+     - -0.3 FF, +5.9 FF
+     - 1,655 and 1,407 tracks
+     - deck 0 markers outside the stock list in 105 and 16 windows
+     - \-
+     - 07-drc.rst
+   * - ``ir-1`` to ``ir-8``
+     - 5b97b88 and b50a8b1, power grid uncommitted
+     - GDS, ``ir`` check
+     - +11.1 (``ir-7``, global route)
+     - \-
+     - +0.8 FF (``ir-7``, final stage)
+     - 1,461 tracks (``ir-7``)
+     - \-
+     - \-
+     - 06-power-grid.rst
+   * - ``lead-route-4``
+     - 5b97b88, 6d70852
+     - ECO stage and GDS
+     - +10.6
+     - 0
+     - +9.2 FF, both modes
+     - 1,244 tracks (global route)
+     - 0 router; deck 0 markers outside the stock list in 12 windows
+     - 14,467
+     - 08-full-signoff.rst
+   * - ``signoff-full-3``
+     - 5b97b88, 6d70852, bench d813c80
+     - sign-off of ``lead-route-4``, every check
+     - +19.5
+     - 0
+     - +9.2
+     - \-
+     - 0 outside the stock list (88 windows); LVS passes
+     - 14,466
+     - 08-full-signoff.rst
