@@ -53,4 +53,4 @@ The verdict was ``SIGNOFF OPEN``: 27 checks passed, and the only check short of 
 
 The DRC check also counted markers of GCUT.AUX.1, M2.A.1, V1.M2.EN.2 and others in the raw reports of some windows. Each read lies in the margin of 0.6 um that a window is cut with, outside the window itself, where the cut leaves a via's or a gate's other half out, so the check does not count them. The window draw follows seed 0; the other 352 windows were not checked.
 
-What was not run: a second draw of DRC windows (``--seed``), a release run, and the hand-off views (``make views``) on this layout.
+What was not run: a second draw of DRC windows (``--seed``) and a release run. The hand-off views (LEF, netlist, SDC, Liberty and SPEF at SS and FF) were built from this layout's ECO database with ``make views``, each corner in a session of its own; no check compares them.
