@@ -294,7 +294,6 @@ module mdet_tile_tb;
 
   // apb master, driving a nanosecond after the rising edge and sampling at the falling edge
   int apb_wait_limit = 0;
-  int apb_waited = 0;
   int apb_longest_wait = 0;
   realtime apb_start_at = 0;
   realtime apb_done_at = 0;
@@ -340,7 +339,6 @@ module mdet_tile_tb;
         break;
       end
     end
-    apb_waited = waited;
     if (done && waited > apb_longest_wait)
       apb_longest_wait = waited;
     @(posedge pclk);
