@@ -53,4 +53,13 @@ The verdict was ``SIGNOFF OPEN``: 27 checks passed, and the only check short of 
 
 The DRC check also counted markers of GCUT.AUX.1, M2.A.1, V1.M2.EN.2 and others in the raw reports of some windows. Each read lies in the margin of 0.6 um that a window is cut with, outside the window itself, where the cut leaves a via's or a gate's other half out, so the check does not count them. The window draw follows seed 0; the other 352 windows were not checked.
 
+The directed tests of R14 to R19 of the design review were also run in the two grouped bench runs (``requests`` and ``resets``) on the RTL of 62af555, before the fixes of 5b97b88, with the bench of d813c80 (run ``prefix-groups``). Both runs fail there, on the tests that the fixes answer::
+
+   ERROR order, cycle 57364 (71705.000 ns): packet 4 beat 0: data 12452ce325fc2737 tlast 0, expected ba6e81cc7f7f7f81 tlast 0; ...
+   ERROR short_core_reset, cycle 119327 (149159.300 ns): APB_STATUS.CORE_IN_RESET was 1 in 0 reads, one every second pclk cycle, for a pulse 8 clk edges in
+   BENCH FAIL requests: 320 errors
+   BENCH FAIL resets: 16 errors
+
+The other four tests pass on both versions of the RTL.
+
 What was not run: a second draw of DRC windows (``--seed``) and a release run. The hand-off views (LEF, netlist, SDC, Liberty and SPEF at SS and FF) were built from this layout's ECO database with ``make views``, each corner in a session of its own; no check compares them.

@@ -156,3 +156,13 @@ Each row is a run that reached a stage and decided something. Setup figures are 
      - 0 outside the stock list (88 windows); LVS passes
      - 14,466
      - 08-full-signoff.rst
+   * - ``prefix-groups``
+     - 62af555, bench d813c80
+     - bench runs ``requests`` and ``resets``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 08-full-signoff.rst (both runs fail before the fixes of 5b97b88)
