@@ -88,3 +88,8 @@ max = 24
 [[goal]]
 figure = "bench_mmse_block_cycles"
 max = 256
+
+# outline fixed at RTL freeze: 399.924 x 101.520 um, from 53% utilization of the scan-swapped netlist
+[[goal]]
+figure = "die_area_um2"
+max = 40601
