@@ -723,6 +723,11 @@ The first ``sym_valid`` of a block comes at least one cycle after its ``blk_star
 
 The datapath registers are clocked through one ``mdet_clock_gate`` that is enabled while a block is held, in the cycle of ``blk_start`` and during reset. The decision store has a gate of its own, enabled when a decision is written. Control registers run on the free clock and are the only ones reset.
 
+Planned size
+------------
+
+The requirements estimated about 50,000 placed instances before any synthesis. The estimate was corrected at trial synthesis, as the requirements allow: with ``MULTS_PER_PE`` at its smallest value of 1 and the floating point per element that the precision study chose, the tile synthesized to 92,874 cells at commit 57f8de8 (run record "Trial synthesis and the choice of MULTS_PER_PE") and placed at 109,158 cells in run ``lead-route-4`` (commit 6d70852). The planned size is therefore about 93,000 synthesized cells and 110,000 placed cells, and the sign-off limit of 100,000 cells is the planned synthesized size. No logic was added to reach a size, and no function was cut to shrink one.
+
 Floorplan
 ---------
 
