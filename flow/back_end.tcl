@@ -56,14 +56,17 @@ proc constant_trees {ports} {
 
 # The tree behind scan_en, held constant in both modes, carries no transitions for the timer, which
 # then neither sees its slew nor keeps setup repair from shrinking its cells. Sign-off found 28 of
-# its pins over the slew limit. So its slew is repaired with the case analysis lifted, and the tree
-# is then held as it is.
-proc repair_constant_trees {} {
+# its pins over the slew limit. So each stage repairs the design once with the case analysis lifted,
+# and the tree is then held as it is.
+proc repair_design_with_constant_trees {} {
     set ports [lmap port [all_inputs] {
         if {[sta::pin_sim_logic_value [sta::get_port_pin $port]] ni {0 1}} continue
         set port
     }]
-    if {![llength $ports]} return
+    if {![llength $ports]} {
+        repair_design
+        return
+    }
     lassign [constant_trees $ports] cells nets
     unset_dont_touch [get_cells $cells]
     unset_dont_touch [get_nets $nets]
@@ -95,4 +98,13 @@ proc physical_only_cells {} {
         }
     }
     return $names
+}
+
+# Extraction of the routed wires, written to a SPEF and read back. Straight after extraction the timer
+# gives other figures than from the written file, which sign-off reads: on the final database of run
+# lead-route-4, SS setup +52.8 against +10.6 ps and FF hold -20.6 against +7.1 ps.
+proc extract_routed {spef} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
 }

@@ -12,9 +12,7 @@ if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
         read_spef -corner $scene $::env(ECO_PARASITICS)/$corner.spef
     }
 } else {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef ${stem}_before.spef
-    read_spef ${stem}_before.spef
+    extract_routed ${stem}_before.spef
 }
 report_slack "before"
 
@@ -34,7 +32,7 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_constant_trees
+repair_design_with_constant_trees
 
 # small moves only: sizes and buffers, with the logic and its pins left as they are
 repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning
@@ -87,8 +85,6 @@ save_stage
 write_def $::env(OUTPUT_DEF)
 write_verilog -remove_cells [physical_only_cells] ${stem}.v
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef ${stem}.spef
-read_spef ${stem}.spef
+extract_routed ${stem}.spef
 report_slack "after"
 report_design_area

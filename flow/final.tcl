@@ -10,9 +10,7 @@ save_stage
 write_def $::env(OUTPUT_DEF)
 write_verilog -remove_cells [physical_only_cells] ${stem}.v
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef ${stem}.spef
-read_spef ${stem}.spef
+extract_routed ${stem}.spef
 report_slack "final"
 report_checks -path_delay max -scenes ss -format full_clock_expanded -fields {slew cap fanout} > ${stem}_setup.rpt
 report_checks -path_delay min -scenes ff -format full_clock_expanded -fields {slew cap fanout} > ${stem}_hold.rpt

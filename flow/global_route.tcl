@@ -16,8 +16,7 @@ report_slack "global route"
 
 # repair on the routes' parasitics, rerouting only the nets that change
 global_route -start_incremental
-repair_constant_trees
-repair_design
+repair_design_with_constant_trees
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 5
 detailed_placement

@@ -4,8 +4,7 @@ add_scenes
 time_with_tree
 
 estimate_parasitics -placement
-repair_constant_trees
-repair_design
+repair_design_with_constant_trees
 
 # setup first, then hold, in both modes at both corners
 repair_timing -setup -setup_margin 0

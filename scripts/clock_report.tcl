@@ -25,10 +25,8 @@ foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} { set routed 1; break }
 }
 if {$routed} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     close [file tempfile spef .spef]
-    write_spef $spef
-    read_spef $spef
+    extract_routed $spef
     file delete $spef
 } else {
     estimate_parasitics -placement
