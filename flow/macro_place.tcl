@@ -65,11 +65,14 @@ proc place_row {edge x_start x_end entries} {
     }
 }
 
-# channel matrices: three pairs facing shared pin channels, from the west edge to the array
+# Channel matrices from the west edge to the array: two pairs facing shared pin channels, then two
+# facing east. The last faces a channel at the array's edge, so that its words reach the array without
+# passing under the row, where the macros leave the array's west edge only M6 for horizontal wires
+# over 42 of its 99 um (run lead-route-4 overflowed there at global route).
 place_row north $core_left $west_edge {
     {u_hmem0 MY} channel {u_hmem1 R0}
     {u_hmem2 MY} channel {u_hmem3 R0}
-    {u_hmem4 MY} channel {u_hmem5 R0}
+    {u_hmem4 MY} channel {u_hmem5 MY} channel
 }
 
 # configuration words under them, pins towards the APB bridge and sequencer
