@@ -153,9 +153,11 @@ report-cells-final: $(LAST).def $(CELLLIST)/approved.txt
 
 # The whole sign-off from a clean build: the layout to GDS, the sign-off command, and the project's own
 # checks on the routed tile. Every part runs even after a failure, and any failure fails the target.
+# SIGNOFF_FLAGS passes options to the sign-off command, such as --record.
+SIGNOFF_FLAGS ?=
 signoff: signoff-inputs
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j 4 || status=1; \
+	signoff run signoff/$(DESIGN).toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-back-end report-cells-final || status=1; \
 	$(MAKE) reset-x reset-x-netlist scan-flush CHECK_NETLIST=$(LAST).v || status=1; \
 	exit $$status
