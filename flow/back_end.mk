@@ -74,31 +74,34 @@ final-picture: $(BUILD)/$(DESIGN)_final.png
 # what the sign-off configuration's [files] name
 signoff-inputs: $(BUILD)/synth.v $(LAST).def $(LAST).gds
 
-# hand-off views, each corner's timing model in a session of its own
+# hand-off views, each corner's timing model and constraints in a session of its own
 VIEWS = $(BUILD)/views
-VIEW_INPUTS = $(LAST).odb $(VIEWS)/func_undriven.sdc flow/views.tcl flow/back_end.tcl flow/load.tcl
+VIEW_CONSTRAINTS = constraints/func.sdc $(SHIFT_SDC)
+VIEW_INPUTS = $(LAST).odb $(VIEWS)/func_undriven.sdc $(VIEW_CONSTRAINTS) flow/views.tcl flow/back_end.tcl flow/load.tcl
+VIEW_CORNERS = ss ff
+VIEW_FILES = $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef \
+        $(VIEWS)/$(DESIGN)_func_$(corner).sdc $(VIEWS)/$(DESIGN)_shift_$(corner).sdc)
 
 # the drivers of the SDC would be counted into every arc of the models
 $(VIEWS)/func_undriven.sdc: constraints/func.sdc
 	@mkdir -p $(VIEWS)
 	@grep -v '^ *set_driving_cell' $< > $@
 
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ss.spef &: \
-        $(VIEW_INPUTS) | $(BUILD)/logs
-	@echo "views ss: $(BUILD)/logs/views_ss.log"
-	@INPUT_DB=$(LAST).odb SDC=$(VIEWS)/func_undriven.sdc VIEW_CORNER=ss VIEW_DIR=$(VIEWS) \
-	    $(TIMEOUT) $(RUN_LAYOUT) flow/views.tcl > $(BUILD)/logs/views_ss.log 2>&1 \
-	    || { tail -20 $(BUILD)/logs/views_ss.log; exit 1; }
+# corner, its libraries
+define view_corner
+$(VIEWS)/$(DESIGN)_$(1).lib $(VIEWS)/$(DESIGN)_$(1).spef $(VIEWS)/$(DESIGN)_func_$(1).sdc $(VIEWS)/$(DESIGN)_shift_$(1).sdc \
+        $(if $(filter ss,$(1)),$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v) &: $(VIEW_INPUTS) $(2) | $(BUILD)/logs
+	@echo "views $(1): $(BUILD)/logs/views_$(1).log"
+	@INPUT_DB=$(LAST).odb SDC=$(VIEWS)/func_undriven.sdc FUNC_SDC=constraints/func.sdc VIEW_CORNER=$(1) VIEW_DIR=$(VIEWS) \
+	    LIB_FILES="$(2)" $(TIMEOUT) $(RUN_LAYOUT) flow/views.tcl > $(BUILD)/logs/views_$(1).log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/views_$(1).log; exit 1; }
+	@grep -E "^views " $(BUILD)/logs/views_$(1).log || true
+endef
+$(eval $(call view_corner,ss,$(CELL_LIBS) $(MACRO_LIBS)))
+$(eval $(call view_corner,ff,$(FAST_CELL_LIBS) $(MACRO_LIBS)))
 
-$(VIEWS)/$(DESIGN)_ff.lib $(VIEWS)/$(DESIGN)_ff.spef &: $(VIEW_INPUTS) $(FAST_CELL_LIBS) | $(BUILD)/logs
-	@echo "views ff: $(BUILD)/logs/views_ff.log"
-	@INPUT_DB=$(LAST).odb SDC=$(VIEWS)/func_undriven.sdc VIEW_CORNER=ff VIEW_DIR=$(VIEWS) \
-	    LIB_FILES="$(FAST_CELL_LIBS) $(MACRO_LIBS)" \
-	    $(TIMEOUT) $(RUN_LAYOUT) flow/views.tcl > $(BUILD)/logs/views_ff.log 2>&1 \
-	    || { tail -20 $(BUILD)/logs/views_ff.log; exit 1; }
-
-views: $(LAST).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc \
-    $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN)_ff.lib $(VIEWS)/$(DESIGN)_ff.spef
+views: $(LAST).gds $(LAST).def $(VIEW_FILES)
 
 # clock tree, hold buffers and utilization of the last database
 check-back-end: check-clocks check-hold-buffers check-utilization
