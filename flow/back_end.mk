@@ -103,6 +103,96 @@ $(eval $(call view_corner,ff,$(FAST_CELL_LIBS) $(MACRO_LIBS)))
 
 views: $(LAST).gds $(LAST).def $(VIEW_FILES)
 
+# Each view read back as a parent reads it: the LEF with the kit's technology LEF, each SDC alone
+# with the netlist and the SPEF, and each timing model in a parent with nothing but the tile.
+READBACK = $(VIEWS)/readback
+STA ?= sta
+TIME_VIEWS = $(STA) -no_init -no_splash -threads $(THREADS) -exit
+TECH_LEF = $(firstword $(LEF_FILES))
+LIBS_ss = $(CELL_LIBS) $(MACRO_LIBS)
+LIBS_ff = $(FAST_CELL_LIBS) $(MACRO_LIBS)
+# report of the sign-off run of the same database, for its port figures
+SIGNOFF_REPORT ?=
+
+# the flow's worst setup and hold of a scene after the ECO stage, as "setup hold" in ps
+flow_slack = $(shell sed -n 's/^after $(1): setup wns \([-0-9.]*\) tns [-0-9.]*, hold wns \([-0-9.]*\) .*/\1 \2/p' $(BUILD)/logs/eco.log)
+
+.PHONY: check-views check-views-lef check-views-cells check-views-cases
+
+check-views-lef: $(VIEWS)/$(DESIGN).lef
+	@mkdir -p $(READBACK)
+	@INTERFACE_DOC=doc/interface.rst TECH_LEF=$(TECH_LEF) VIEW_LEF=$< PIN_TABLE=$(READBACK)/lef_pins.txt \
+	    $(TIMEOUT) $(OPENROAD) -no_init -exit scripts/views/read_lef.tcl > $(READBACK)/lef.log 2>&1 \
+	    || { grep -E "FAIL|ERROR" $(READBACK)/lef.log; exit 1; }
+	@grep -E "^(VDD|VSS|obstruction M[89]|[0-9]+ signal pins|CHECK)" $(READBACK)/lef.log
+
+check-views-cells: $(VIEWS)/$(DESIGN).v $(CELLLIST)/approved.txt
+	$(TCLSH) scripts/celllist/report_cells.tcl -list $(CELLLIST)/approved.txt -macros 'fakeram*' $<
+
+# mode, corner, the flow's scene
+define readback_sdc
+.PHONY: check-views-sdc-$(1)-$(2)
+check-views-sdc-$(1)-$(2): $(VIEW_FILES)
+	@mkdir -p $(READBACK)
+	@echo "$(DESIGN)_$(1)_$(2).sdc: $(READBACK)/sdc_$(1)_$(2).log"
+	@LIB_FILES="$(LIBS_$(2))" VIEW_SDC=$(VIEWS)/$(DESIGN)_$(1)_$(2).sdc VIEW_NETLIST=$(VIEWS)/$(DESIGN).v \
+	    VIEW_SPEF=$(VIEWS)/$(DESIGN)_$(2).spef FLOW_SLACK="$$(call flow_slack,$(3))" \
+	    PORT_SLACK=$(READBACK)/ports_$(1)_$(2)_netlist.txt \
+	    $(TIMEOUT) $(TIME_VIEWS) scripts/views/time_netlist.tcl > $(READBACK)/sdc_$(1)_$(2).log 2>&1 \
+	    || { grep -E "FAIL|Error" $(READBACK)/sdc_$(1)_$(2).log; exit 1; }
+	@grep -E "^(setup|hold):" $(READBACK)/sdc_$(1)_$(2).log
+endef
+$(eval $(call readback_sdc,func,ss,ss))
+$(eval $(call readback_sdc,shift,ss,ss_shift))
+$(eval $(call readback_sdc,func,ff,ff))
+$(eval $(call readback_sdc,shift,ff,ff_shift))
+
+# corner, the sign-off's name for it
+define readback_lib
+.PHONY: check-views-lib-$(1)
+check-views-lib-$(1): check-views-sdc-func-$(1)
+	@echo "$(DESIGN)_$(1).lib: $(READBACK)/lib_$(1).log"
+	@LIB_FILES="$(LIBS_$(1))" VIEW_LIB=$(VIEWS)/$(DESIGN)_$(1).lib VIEW_SDC=$(VIEWS)/$(DESIGN)_func_$(1).sdc \
+	    INTERFACE_DOC=doc/interface.rst PARENT_NETLIST=$(READBACK)/$(DESIGN)_parent_$(1).v \
+	    PORT_SLACK=$(READBACK)/ports_func_$(1)_model.txt \
+	    $(TIMEOUT) $(TIME_VIEWS) scripts/views/time_model.tcl > $(READBACK)/lib_$(1).log 2>&1 \
+	    || { grep -E "FAIL|Error" $(READBACK)/lib_$(1).log; exit 1; }
+	@$(TCLSH) scripts/views/compare_ports.tcl -netlist $(READBACK)/ports_func_$(1)_netlist.txt \
+	    -model $(READBACK)/ports_func_$(1)_model.txt $(if $(SIGNOFF_REPORT),-report $(SIGNOFF_REPORT) -mode func -corner $(2)) \
+	    > $(READBACK)/ports_$(1).log 2>&1 || { cat $(READBACK)/ports_$(1).log; exit 1; }
+	@grep -E "^(sign-off|bounded|CHECK)" $(READBACK)/ports_$(1).log
+endef
+$(eval $(call readback_lib,ss,SS))
+$(eval $(call readback_lib,ff,FF))
+
+check-views: check-views-lef check-views-cells check-views-lib-ss check-views-lib-ff \
+    check-views-sdc-shift-ss check-views-sdc-shift-ff
+
+# Each read-back must fail on a broken copy of its view, with the message that names the fault.
+check-views-cases: check-views-lib-ss
+	@mkdir -p $(READBACK)/cases
+	@sed '0,/LAYER M4 ;/s//LAYER M6 ;/' $(VIEWS)/$(DESIGN).lef > $(READBACK)/cases/pin_layer.lef
+	$(call expect_failure,INTERFACE_DOC=doc/interface.rst TECH_LEF=$(TECH_LEF) VIEW_LEF=$(READBACK)/cases/pin_layer.lef \
+	    PIN_TABLE=$(READBACK)/cases/lef_pins.txt $(OPENROAD) -no_init -exit scripts/views/read_lef.tcl,\
+	    $(READBACK)/cases/pin_layer.log,apb_paddr[0]: on M6)
+	@{ echo 'source /opt/signoff/sdc.tcl'; cat $(VIEWS)/$(DESIGN)_func_ss.sdc; } > $(READBACK)/cases/sourced.sdc
+	$(call expect_failure,LIB_FILES="$(LIBS_ss)" VIEW_SDC=$(READBACK)/cases/sourced.sdc VIEW_NETLIST=$(VIEWS)/$(DESIGN).v \
+	    VIEW_SPEF=$(VIEWS)/$(DESIGN)_ss.spef $(TIME_VIEWS) scripts/views/time_netlist.tcl,\
+	    $(READBACK)/cases/sourced.log,sources a file)
+	$(call expect_failure,LIB_FILES="$(LIBS_ss)" VIEW_SDC=$(VIEWS)/$(DESIGN)_func_ss.sdc VIEW_NETLIST=$(VIEWS)/$(DESIGN).v \
+	    VIEW_SPEF=$(VIEWS)/$(DESIGN)_ss.spef FLOW_SLACK="$(shell echo $(call flow_slack,ss) | awk '{print $$1 + 20, $$2}')" \
+	    $(TIME_VIEWS) scripts/views/time_netlist.tcl,$(READBACK)/cases/flow_slack.log,in the flow)
+	@sed '/pin("h_axis_tlast")/,/direction/s/direction : input/direction : output/' $(VIEWS)/$(DESIGN)_ss.lib \
+	    > $(READBACK)/cases/direction.lib
+	$(call expect_failure,LIB_FILES="$(LIBS_ss)" VIEW_LIB=$(READBACK)/cases/direction.lib \
+	    VIEW_SDC=$(VIEWS)/$(DESIGN)_func_ss.sdc INTERFACE_DOC=doc/interface.rst \
+	    PARENT_NETLIST=$(READBACK)/cases/parent.v PORT_SLACK=$(READBACK)/cases/ports_model.txt \
+	    $(TIME_VIEWS) scripts/views/time_model.tcl,$(READBACK)/cases/direction.log,h_axis_tlast: output in the model)
+	@awk '$$1 == "h_axis_tdata[5]" { $$2 += 100 } { print }' $(READBACK)/ports_func_ss_model.txt \
+	    > $(READBACK)/cases/ports_shifted.txt
+	$(call expect_failure,$(TCLSH) scripts/views/compare_ports.tcl -netlist $(READBACK)/ports_func_ss_netlist.txt \
+	    -model $(READBACK)/cases/ports_shifted.txt,$(READBACK)/cases/ports_shifted.log,FAIL h_axis_tdata[5] setup)
+
 # clock tree, hold buffers and utilization of the last database
 check-back-end: check-clocks check-hold-buffers check-utilization
 
