@@ -1,31 +1,401 @@
 Integration notes
 =================
 
-The tile is one flat hard block, ``mdet_tile``, with its own clock tree, power grid and thirteen SRAM macros. The modem places four copies in the strip between the channel estimator to the north and the LDPC decoder to the south. This note lists what the level above must provide and what it can rely on. Port behaviour is in the interface document, and the block's size, pins and grid are in the specification's floorplan section.
+The tile ``mdet_tile`` is one flat hard block with its own clock trees, power grid and thirteen SRAM macros. The modem places four copies in a row in the strip between the channel estimator to the north and the LDPC decoder to the south. Each copy takes its matrices and vectors on the north edge, returns LLRs on the south edge, and is configured over APB on the west edge. Port behaviour is defined in the interface document, and the floorplan and power grid in the specification's sections of those names.
 
-Clocks and resets
------------------
+Every figure below sits in a table that names the run it was measured in. The database is that of run ``lead-route-4`` (commit 6d70852, RTL 5b97b88), and the sign-off figures are those of run ``signoff-full-3`` on it. The read-back figures come from run ``views-1``, which read the views of the same database and is recorded in the run record "Hand-off views and their read-back". A later closure build replaces the tables row by row.
 
-``clk`` is the core clock, 800 MHz in mission mode and 100 MHz during scan shift. ``pclk`` is the APB clock, 100 MHz, asynchronous to ``clk`` in mission mode. During scan shift both clocks must be driven at 10 ns and in phase, because the scan chains pass from ``pclk`` registers to ``clk`` registers through lockup latches and are timed together.
+Views
+-----
 
-``rst_n`` and ``presetn`` are asynchronous, active low, and may be asserted and released at any time, each alone. The tile synchronises each in its own domain and resets synchronously, so its clock must run for at least three cycles while the reset is low. No reset sequencing between the two is needed.
+``make views`` writes the views from the ECO database, which is the last stage of the flow and the one that sign-off reads. Nothing in the table is committed. Paths are relative to the build folder ``build/mdet_tile/``.
 
-Port timing
------------
+.. list-table:: Hand-off views
+   :header-rows: 1
 
-The port budgets of the specification hold from the mean clock arrival at the tile's registers. The level above must deliver the north stream inputs at most 500 ps after its clock edge at the tile's pin and accept the outputs 500 ps after the edge, the south stream 560 ps, and APB 4.5 ns on ``pclk``. The Liberty views that the flow writes at the slow and fast corners include the tile's clock insertion delay in every arc, so the level above times against them with ideal or propagated clocks as usual. Every data input expects a driver no weaker than ``BUFx2_ASAP7_75t_R`` and every output is characterised into 5 fF plus the wire.
+   * - View
+     - File
+     - Contents
+   * - layout
+     - ``eco.gds``
+     - the tile streamed from the routed DEF with the kit's cell layouts, as sign-off reads it
+   * - abstract
+     - ``views/mdet_tile.lef``
+     - outline, signal and supply pins, obstructions
+   * - timing models
+     - ``views/mdet_tile_ss.lib``, ``views/mdet_tile_ff.lib``
+     - one cell per corner for the ``func`` mode, each written in a session of its own from its corner's parasitics
+   * - netlist
+     - ``views/mdet_tile.v``
+     - the routed netlist without fill, decap and tap cells
+   * - parasitics
+     - ``views/mdet_tile_ss.spef``, ``views/mdet_tile_ff.spef``
+     - extraction of the routed wires at each corner
+   * - constraints
+     - ``views/mdet_tile_func_ss.sdc``, ``_func_ff``, ``_shift_ss``, ``_shift_ff``
+     - both modes at both corners, each standing alone
+   * - routed database
+     - ``eco.odb``, ``eco.def``
+     - the database in the router's own format, and the same design as DEF for other tools
+   * - approved cells
+     - ``celllist/approved.txt``
+     - the cells that the flow may use, made by ``scripts/celllist/make_list.tcl``
 
-Software
---------
+The kit has no layout of the SRAM macros, so each of the thirteen is an empty cell of its macro's name (``fakeram_256x64``, ``fakeram7_128x64``) in the GDS, which a merge or check at the parent therefore sees as a black box. The kit has one set of RC rules, so the two SPEF files come from the same rules and differ only in rounding and in the order of some nodes. The timing models are written from constraints without ``set_driving_cell``, because the model would otherwise count the clock port's driver into every arc. Each model covers the ``func`` mode only. The shift mode is timed from the netlist, the parasitics and its SDC.
 
-The configuration memory has no reset and no default contents. After power-up, software loads the 128-word image of the specification through ``CMEM_ADDR``, ``CMEM_WDATA_LO`` and ``CMEM_WDATA_HI``, writes ``N0``, ``LLR_SHIFT`` and, where the image changed, ``PROG``, and then sets ``CTRL.RUN``. The image survives a core reset, so after one software only sets ``RUN`` again. Every filter index is empty after a core reset, so the channel estimator must send each matrix again before blocks that use it.
+Each SDC holds the whole constraint set of its mode, drivers and loads included. It sources no file and names no reference pin. The port delays are written as numbers that already contain the clock arrival that the budgets count from (see Port timing), and a comment at the top of the file names the register and the arrivals used.
 
-The decoder
------------
+Outline and pins
+----------------
 
-Packets leave in block order, stream-major, with ``tlast`` on the last beat. When the core reset begins during a packet, the packet ends without ``tlast``, and the first beat after the reset belongs to a new packet. The decoder's input must therefore be reset with the tile's core, or drop a partial packet when the system's reset controller reports the tile's core reset.
+The abstract is a ``CLASS BLOCK`` macro with its origin at the lower left corner.
+
+.. list-table:: Outline (``lead-route-4``)
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - outline
+     - 399.924 x 101.520 um
+   * - core inside the outline
+     - 397.764 x 99.360 um, from (1.080, 1.080) um
+   * - signal pins
+     - 399, of 0.024 x 0.084 um, each at the outline
+   * - supply pins
+     - 31 straps each of ``VDD`` and ``VSS`` on M9 (see Power)
+
+Every signal pin sits on the edge that the floorplan gives its interface. Pins on the west edge are on M4, pins on the north and south edges on M5. The pin placer set the bits of a bus in its own order within the span, so the LEF gives the position of each bit. The table lists the spans along each edge, west to east on the long edges and south to north on the west edge.
+
+.. list-table:: Pin spans (``lead-route-4``)
+   :header-rows: 1
+
+   * - Edge, layer
+     - Pins
+     - Span (um)
+   * - north, M5
+     - ``h_axis_tdata``, with ``h_axis_tlast``, ``h_axis_tready`` and ``h_axis_tvalid`` among its bits
+     - 65.388 to 122.124
+   * - north, M5
+     - ``h_axis_tuser``
+     - 138.156 to 139.596
+   * - north, M5
+     - ``y_axis_tuser[11:0]``, ``y_axis_tlast``, ``y_axis_tready``, ``y_axis_tvalid``
+     - 287.148 to 288.492
+   * - north, M5
+     - ``y_axis_tdata``
+     - 365.196 to 381.900
+   * - north, M5
+     - ``y_axis_tuser[15:12]``, which the tile ignores
+     - 397.548 to 397.836
+   * - south, M5
+     - ``llr_axis_tdata``, ``llr_axis_tvalid``, ``llr_axis_tlast``, ``llr_axis_tready``
+     - 326.124 to 342.540
+   * - west, M4
+     - ``scan_in[7:3]``
+     - 2.124 to 2.508
+   * - west, M4
+     - ``apb_prdata``, ``apb_pwdata``, ``apb_paddr[11:2]``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pready``, ``apb_pslverr``, ``pclk``, ``presetn``
+     - 10.956 to 21.036
+   * - west, M4
+     - ``scan_en``
+     - 42.252
+   * - west, M4
+     - ``clk``
+     - 53.580
+   * - west, M4
+     - ``scan_out[7:0]``
+     - 56.748 to 57.612
+   * - west, M4
+     - ``scan_in[2:0]``, ``apb_paddr[1:0]`` (ignored), ``rst_n``
+     - 57.804 to 58.284
+
+The east edge has no pins.
+
+Keep-outs and routing over the tile
+-----------------------------------
+
+The abstract blocks every layer from M1 to M9 over the whole outline, M8 included, because the tile draws on each of them. M8 and M9 carry the tile's power mesh, M2 to M7 its signal and clock wires, and M1 its cells' pins. The parent therefore routes no signal across the tile and reaches the tile only at its pins. Only the pad layer above M9 is left free. The supply pins lie under the M9 obstruction, as the pins of the kit's SRAM abstracts lie under theirs, which the tile's own router reached through the pin shapes.
+
+The abstract has no halo. The tile's own cells keep to its core (see Outline and pins).
 
 Power
 -----
 
-The tile's supplies ``VDD`` and ``VSS`` are pins on its M9 straps. The modem's upper grid must land on them at points no more than 50 um apart along each strap, which is how the tile's static IR drop was analysed. Signal wires use M2 to M7, M1 holds only the cells' pins, and M8 and M9 inside the tile carry power only. The level above routes no signal over the tile.
+``VDD`` and ``VSS`` are pins on the tile's M9 straps, 2.0 um wide, running the height of the core from y = 1.071 to 100.449 um. The parent's grid lands on them from the layer above M9.
+
+.. list-table:: Supply pins and feed points (``lead-route-4``)
+   :header-rows: 1
+
+   * - Net
+     - M9 strap centres (um)
+     - Feed points (um)
+   * - ``VDD``
+     - x = 12.5 + 12.5 i, i = 0 to 30
+     - x = 25 + 50 i, i = 0 to 7, at y = 25 and 75
+   * - ``VSS``
+     - x = 18.75 + 12.5 i, i = 0 to 30
+     - x = 31.25 + 50 i, i = 0 to 7, at y = 25 and 75
+
+The static IR drop of the tile was analysed with an ideal supply at each of the sixteen feed points of each net, which ``power.sources`` in ``signoff/mdet_tile.toml`` lists. Each feed point lies over an M8 strap of its own net. The parent's grid must therefore supply each net at all sixteen points, and the tile's figure does not hold for a grid with fewer or other points.
+
+The limit is 2% of the supply per rail, 12.6 mV at SS (0.63 V), from the parent's source to the tile's cells. The drop in the parent's grid up to the feed points adds to the tile's own, so the parent may drop only what the tile leaves.
+
+.. list-table:: IR drop per rail at SS (``signoff-full-3``)
+   :header-rows: 1
+
+   * - Rail
+     - Tile, feed points to cells
+     - Left for the parent's grid
+   * - ``VDD``
+     - 7.72 mV (1.22%), worst at ``u_lmem1``
+     - 4.88 mV (0.78%)
+   * - ``VSS``
+     - 8.10 mV (1.29%), worst at ``u_lmem1``
+     - 4.50 mV (0.71%)
+
+.. list-table:: Power at SS on the sign-off workload (``signoff-full-3``)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - tile
+     - 62.1 mW, about 99 mA per rail at 0.63 V
+   * - of which the SRAMs
+     - 52.5 mW
+
+Clocks
+------
+
+``clk`` is the core clock, 800 MHz in mission mode, and ``pclk`` the APB clock, 100 MHz and asynchronous to ``clk``. During scan shift both run at 100 MHz and in phase. Each clock has its own tree inside the tile, so the parent delivers each to one pin and balances against the insertion delay below. The tile's constraints assume a setup uncertainty of 30 ps on ``clk`` and 200 ps on ``pclk``, and a hold uncertainty of 10 ps on both.
+
+.. list-table:: Insertion delay from the clock pin to the register clock pins, midway between early and late arrival, with ``BUFx4_ASAP7_75t_R`` driving the pin
+   :header-rows: 1
+
+   * - Clock, corner
+     - Least (ps)
+     - Mean (ps)
+     - Greatest (ps)
+     - Mean in sign-off (ps)
+   * - ``clk``, SS
+     - 378.1
+     - 390.6
+     - 405.1
+     - 392.7
+   * - ``clk``, FF
+     - 227.9
+     - 237.4
+     - 253.0
+     - 240.3
+   * - ``pclk``, SS
+     - 379.5
+     - 380.0
+     - 380.5
+     - 379.3
+   * - ``pclk``, FF
+     - 210.9
+     - 211.6
+     - 212.4
+     - 211.2
+
+The least, mean and greatest delays are from the own clock report (``make check-clocks``) of ``lead-route-4``, and the last column from the ``clocks`` check of ``signoff-full-3``, which extracts the wires again. The Liberty models carry the insertion delay as clock tree arcs on ``clk`` and ``pclk``, so a parent's timer that includes a block's internal latency sees it there.
+
+.. list-table:: Other clock figures (own clock report, ``lead-route-4``)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - port registers of ``clk`` from the mean, at most
+     - 12.0 ps
+     - 14.8 ps
+   * - port registers of ``pclk`` from the mean, at most
+     - 0.5 ps
+     - 0.7 ps
+   * - SRAM clock pins from the register mean, at most
+     - 8.6 ps
+     - 3.9 ps
+   * - clock-pin slew, at most
+     - 50.7 ps (``u_hmem3``)
+     - \-
+
+Port timing
+-----------
+
+The port budgets of the specification count from the mean clock arrival at the tile's registers. A budget B on an input means that the parent must deliver the data B after the clock edge as it reaches the tile's registers, that is B plus the insertion delay after the edge at the tile's clock pin. A budget B on an output is the time that the parent's logic has from the tile's pin to the next such edge. The port registers stay within 30 ps of the mean, so the budget holds for every port.
+
+.. list-table:: Port budgets and the worst slack left at them (``views-1``, stand-alone SDC with the netlist and the SPEF)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget, ``func``
+     - Budget, ``shift``
+     - Worst setup, hold slack at SS (ps)
+     - Worst setup, hold slack at FF (ps)
+   * - ``h_axis_*``, ``y_axis_*`` inputs
+     - ``clk``
+     - 500 ps
+     - 4.5 ns
+     - 108.3, 49.6
+     - 376.6, 14.7
+   * - ``h_axis_tready``, ``y_axis_tready``
+     - ``clk``
+     - 500 ps
+     - 4.5 ns
+     - 366.8, 97.7
+     - 552.7, 30.2
+   * - ``llr_axis_tready``
+     - ``clk``
+     - 560 ps
+     - 4.5 ns
+     - 154.6, 104.3
+     - 395.7, 35.3
+   * - ``llr_axis_*`` outputs
+     - ``clk``
+     - 560 ps
+     - 4.5 ns
+     - 358.9, 60.9
+     - 507.2, 19.8
+   * - ``apb_*`` inputs
+     - ``pclk``
+     - 4.5 ns
+     - 4.5 ns
+     - 4557.2, 39.6
+     - 4948.9, 10.6
+   * - ``apb_*`` outputs
+     - ``pclk``
+     - 4.5 ns
+     - 4.5 ns
+     - 4998.4, 84.3
+     - 5162.0, 36.0
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 562.5 ps
+     - 4.5 ns
+     - 130.9 (``scan_in[0]``), 79.6
+     - 364.3 (``scan_in[0]``), 27.2
+   * - ``rst_n``, ``presetn``
+     - none
+     - one period of ``clk`` or ``pclk``
+     - 10 ns
+     - 1167.6 and 9932.5, no hold check
+     - 1209.3 and 9967.1, no hold check
+
+Every budget has a least delay of 0, which sets the hold check. The constraints drive each data input with ``BUFx2_ASAP7_75t_R`` and each clock with ``BUFx4_ASAP7_75t_R``, and load each output with 5 fF. ``scan_out`` is held low by ``scan_en`` in mission mode and has no timed path there. ``scan_in[0]`` enters the chain at a ``pclk`` register, so in mission mode its path is bounded by the crossing's 1.25 ns limit and not by its budget.
+
+The flow picks the register nearest the mean and counts from its arrival, late for setup and early for hold. The stand-alone SDC writes that register's arrivals in as numbers, which reproduces the flow's input timing within a few picoseconds. On outputs the SDC loses the credit for the clock path that the output's register shares with that register, so its output slacks come out 20 to 60 ps below the flow's and the sign-off's (``views-1``).
+
+.. list-table:: Arrivals that the stand-alone SDC counts from (``views-1``)
+   :header-rows: 1
+
+   * - Clock, corner
+     - Early (ps)
+     - Late (ps)
+     - Mean of the registers (ps)
+   * - ``clk``, SS
+     - 362.4
+     - 418.7
+     - 390.6
+   * - ``clk``, FF
+     - 219.6
+     - 255.2
+     - 237.4
+   * - ``pclk``, SS
+     - 353.5
+     - 406.5
+     - 380.0
+   * - ``pclk``, FF
+     - 198.0
+     - 225.3
+     - 211.6
+
+In the Liberty models every arc counts from the edge at the tile's clock pin and contains the insertion delay. A parent times them with its clock at the tile's pin, ideal or propagated, and with input and output delays that express the budgets as above. Three kinds of path differ between the models and the netlist. The resets and ``scan_in[0]`` are bounded by ``set_max_delay -ignore_clock_latency``, under which the models' arcs, which contain the insertion delay, come out too loose by about that delay, so these three are timed from the netlist. Paths between ``clk`` and ``pclk`` are bounded by exceptions with ``-to``, which the models leave out, but no port arc crosses the two clocks except that of ``scan_in[0]``. ``scan_out`` and ``scan_en`` have no arcs, because both are constant in mission mode.
+
+Resets
+------
+
+``rst_n`` is the core reset and ``presetn`` the APB reset, both active low and asynchronous at the pins. No order is required between them, and each may be asserted and released alone at any time. Each enters a two-flop synchroniser of its own domain and acts synchronously after it.
+
+.. list-table:: Reset behaviour (interface document, Resets)
+   :header-rows: 1
+
+   * - Reset
+     - Internal reset begins
+     - Internal reset ends
+     - Least internal length
+   * - ``rst_n``
+     - two ``clk`` cycles after the pin falls
+     - 49 or 50 ``clk`` cycles after the pin rises
+     - 48 ``clk`` cycles
+   * - ``presetn``
+     - two ``pclk`` cycles after the pin falls
+     - two or three ``pclk`` cycles after the pin rises
+     - two ``pclk`` cycles
+
+A pulse on a reset pin must span a rising edge of its clock, and the clock must run while the reset is low. The configuration memory has no reset and keeps its contents through a core reset. A packet that is leaving on ``llr_axis`` when the core reset begins ends without ``tlast``, so the decoder's input must be reset with the tile's core, or drop a partial packet when the system's reset controller reports the tile's core reset. After power-up software loads the configuration image, writes ``N0``, ``LLR_SHIFT`` and ``PROG``, and sets ``CTRL.RUN``. After a core reset it sets ``RUN`` again.
+
+Scan
+----
+
+Every flop of the tile is a scan flop, stitched by location into eight chains. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The chains shift while ``scan_en`` is high, with ``clk`` and ``pclk`` both at 100 MHz and in phase. Every port then has 45% of the 10 ns period.
+
+.. list-table:: Scan chains (``lead-route-4``, ``flow/scan_stitch.tcl``)
+   :header-rows: 1
+
+   * - Chains
+     - Flops each
+     - Contents
+   * - 0
+     - 1,501
+     - the 84 ``pclk`` flops first, then a lockup latch (``DLLx1``, open while ``pclk`` is low), then ``clk`` flops
+   * - 1, 2
+     - 1,501
+     - ``clk`` flops
+   * - 3 to 7
+     - 1,500
+     - ``clk`` flops
+
+The kit's scan flop has only an inverted output, so each flop inverts the bit it passes on. A bit shifted through a chain of 1,501 flops leaves inverted, and one shifted through 1,500 leaves as it entered. Each ``scan_out`` is the AND of its chain's last flop and ``scan_en``, through a buffer, so it is low in mission mode. The reset synchronisers are in the chains like any other flop, and need no test control. No chain ends on a synchroniser's first stage.
+
+Approved cells
+--------------
+
+The flow uses only the cells of the approved list, which ``scripts/celllist/make_list.tcl`` makes from the kit's Liberty and LEF. ``scripts/celllist/report_cells.tcl`` checks a netlist in Verilog or DEF against the list and counts the share of SLVT instances, whose limit is 35%. ``make report-cells-final`` runs it on the routed DEF and ``make check-views-cells`` on the view netlist.
+
+.. list-table:: Cell report of the routed netlist (``lead-route-4``)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - logic instances
+     - 109,158, and 13 macros
+   * - cells off the approved list
+     - 0
+   * - SLVT share of logic instances
+     - 21.48%
+
+Figures that rest on the SRAM models
+------------------------------------
+
+The kit's SRAM models have a typical Liberty view only and no layout. The figures below rest on them and are estimates until real memories replace them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Why it is an estimate
+   * - timing of every path that starts or ends at an SRAM pin, at SS and FF, and the port arcs among them
+     - both corners use the typical view, with a 10% derate in place of 5%
+   * - SRAM clock-pin arrivals and the insertion delay they are balanced against
+     - the macros' clock pin loads are typical
+   * - the SRAMs' share of the power, and the current per rail (see Power)
+     - the SRAMs' power is that of their typical view
+   * - static IR drop per rail, worst at ``u_lmem1``
+     - each 256x64 macro is taken to draw 2.0 mW and each 128x64 macro 1.2 mW
+   * - DRC and LVS of the layout
+     - the SRAM cells are empty in the GDS, so nothing inside them was checked
+
+Checking the views
+------------------
+
+``make check-views`` reads every view back as a parent would, with OpenROAD and OpenSTA alone. It holds the LEF's pins against the interface document and the floorplan, times each SDC alone with the netlist and the SPEF against the flow's own worst setup and hold, and puts each Liberty model into a parent that holds only the tile, whose port slacks must stay within 25 ps of the netlist's. ``SIGNOFF_REPORT`` names a sign-off report whose port figures are printed beside them. ``make check-views-cases`` breaks each view once and expects each read-back to fail.
