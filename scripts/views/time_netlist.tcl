@@ -2,8 +2,8 @@ source scripts/views/ports.tcl
 
 set top $::env(DESIGN_TOP)
 set sdc $::env(VIEW_SDC)
-# The open timer and the flow's differ by up to about 5 ps on the same constraints, on the
-# paths through the scan lockup latch and the scan-mode hold.
+# The open timer and the flow's differ by up to about 5 ps on the same constraints, as on
+# the path into the scan lockup latch.
 set tolerance 10.0
 set failures 0
 
@@ -39,6 +39,24 @@ read_verilog $::env(VIEW_NETLIST)
 link_design $top
 read_spef $::env(VIEW_SPEF)
 read_sdc $sdc
+
+# Every endpoint must be timed. The first stages of the reset synchronisers count as timed
+# through their bound from the reset pin, which has no clock.
+with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
+set open [lmap line [split $text "\n"] {
+    if {![regexp {^\s+(\S+)$} $line -> pin]} continue
+    set pin
+}]
+set bounded [lmap path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+    if {![$path is_path_delay]} continue
+    get_full_name [get_property $path endpoint]
+}]
+set untimed [lmap pin $open { if {$pin in $bounded} continue; set pin }]
+if {[llength $untimed]} {
+    fail "[llength $untimed] endpoints not timed, such as [lrange $untimed 0 2]"
+} else {
+    puts "[llength $open] endpoints without a clocked check, each bounded by a max delay"
+}
 
 set setup [worst_slack -max]
 set hold [worst_slack -min]
