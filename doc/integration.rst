@@ -357,6 +357,8 @@ Every flop of the tile is a scan flop, stitched by location into eight chains. C
 
 The kit's scan flop has only an inverted output, so each flop inverts the bit it passes on. A bit shifted through a chain of 1,501 flops leaves inverted, and one shifted through 1,500 leaves as it entered. Each ``scan_out`` is the AND of its chain's last flop and ``scan_en``, through a buffer, so it is low in mission mode. The reset synchronisers are in the chains like any other flop, and need no test control. No chain ends on a synchroniser's first stage.
 
+OpenSTA does not time the shift mode in full. Once ``scan_en`` holds the ``SE`` pin of the kit's integrated clock gates at 1, it disables their unconditional clock arc, and the conditional arcs that remain carry only the falling edge, so no register behind a clock gate receives a rising edge. The flow's timer and sign-off time these registers. A parent that times the shift mode in OpenSTA therefore leaves most of the tile untimed, and must take the shift-mode figures of sign-off instead (run record "Hand-off views and their read-back").
+
 Approved cells
 --------------
 
@@ -398,4 +400,4 @@ The kit's SRAM models have a typical Liberty view only and no layout. The figure
 Checking the views
 ------------------
 
-``make check-views`` reads every view back as a parent would, with OpenROAD and OpenSTA alone. It holds the LEF's pins against the interface document and the floorplan, times each SDC alone with the netlist and the SPEF against the flow's own worst setup and hold, and puts each Liberty model into a parent that holds only the tile, whose port slacks must stay within 25 ps of the netlist's. ``SIGNOFF_REPORT`` names a sign-off report whose port figures are printed beside them. ``make check-views-cases`` breaks each view once and expects each read-back to fail.
+``make check-views`` reads every view back as a parent would, with OpenROAD and OpenSTA alone. It holds the LEF's pins against the interface document and the floorplan, times each SDC alone with the netlist and the SPEF against the flow's own worst setup and hold, and puts each Liberty model into a parent that holds only the tile, whose port slacks must stay within 25 ps of the netlist's. It fails on both shift-mode SDCs for the reason given under Scan. ``SIGNOFF_REPORT`` names a sign-off report whose port figures are printed beside them. ``make check-views-cases`` breaks each view once and expects each read-back to fail.
