@@ -9,9 +9,7 @@ set folder $::env(VIEW_DIR)
 set name $::env(DESIGN_TOP)
 file mkdir $folder
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $folder/${name}_${corner}.spef
-read_spef $folder/${name}_${corner}.spef
+extract_routed $folder/${name}_${corner}.spef
 
 write_timing_model -library_name ${name}_${corner} $folder/${name}_${corner}.lib
 
