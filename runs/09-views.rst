@@ -1,7 +1,7 @@
 Hand-off views and their read-back
 ==================================
 
-The views were built with ``make views`` from the ECO database of ``lead-route-4`` (commit 6d70852, RTL 5b97b88), copied into a build folder of its own, with the view scripts of 2dfbace on four cores. Make rebuilt only the views and the GDS, whose script has a newer date in the new work tree than the copied GDS. The new GDS differs from the one that ``signoff-full-3`` read in its date stamps alone. The views were then read back with the scripts of a244a06 as run ``views-1``, in OpenROAD and OpenSTA alone.
+The views were built with ``make views`` from the ECO database of ``lead-route-4`` (commit 6d70852, RTL 5b97b88), copied into a build folder of its own, with the view scripts of dfaeece on four cores. Make rebuilt only the views and the GDS, whose script has a newer date in the new work tree than the copied GDS. The new GDS differs from the one that ``signoff-full-3`` read in its date stamps alone. The same views came out byte for byte when written again with the extraction procedure of the current flow. The views were then read back with the scripts of 486286e as run ``views-1``, in OpenROAD and OpenSTA alone.
 
 The SDC that the views had held until then still named the register that the port budgets count from, as ``-reference_pin``, and covered the mission mode only. Each corner's session now also writes both modes in full, drivers included, with that register's late and early arrival written in as numbers. Two things went wrong on the way. Reading the shift constraints into the mode that held the mission ones kept the mission mode's exceptions between ``clk`` and ``pclk``, so each mode is now read into a mode of its own. A first version wrote the mean arrival of all registers in place of the reference register's arrivals, and its worst setup at FF came out 15.8 ps above the flow's, because the worst path there starts at ``scan_in[0]`` and the flow launches it at the reference register's late arrival, about 16 ps after the mean of 237.4 ps. The arrivals are taken under the full constraints, because those without drivers, which the timing models need, put the mean of ``clk`` at SS 30 ps earlier (360.1 against 390.6 ps).
 
