@@ -789,7 +789,7 @@ Signal wires are drawn on M2 to M7, and M1 holds only the cells' pins, as in the
      - power-only mesh and supply pins
      - 2.0 at 12.5
 
-Static IR drop is analysed at SS (0.63 V) with each 256x64 macro drawing 2.0 mW and each 128x64 macro 1.2 mW, fed at points every 50 um along the M9 straps of each net, where the modem's upper grid lands. The limit is 2% of the supply, 12.6 mV, on each of VDD and VSS. It is the tile's whole share, since the tile is one level. The SRAMs draw 52 of the tile's 63 mW (run ``ir-1``), so the worst drop is always at a macro, and the rails and the M2 to M5 via stacks carry little current.
+Static IR drop is analysed at SS (0.63 V) with each 256x64 macro drawing 2.0 mW and each 128x64 macro 1.2 mW, fed at points every 50 um along the M9 straps of each net, where the modem's upper grid lands. The limit is 2% of the supply, 12.6 mV, on each of VDD and VSS, from the modem's source to the tile's cells. The drop in the modem's grid up to the feed points adds to the tile's own, so the tile's figure must leave the rest of the limit to that grid, and the integration notes state how much is left. The SRAMs draw 52 of the tile's 63 mW (run ``ir-1``), so the worst drop is always at a macro, and the rails and the M2 to M5 via stacks carry little current.
 
 The VDD straps of M9 are centred every 12.5 um from x = 12.5 um and the VSS straps 6.25 um east of them, so that the feed points (x = 25 + 50i for VDD, 31.25 + 50i for VSS, at y = 25 and 75) lie on their centres. The M8 straps are placed in VDD and VSS pairs every 6.25 um, with VDD centred 1.5 um below each feed row and VSS 1.5 um above it. The 2 um square of a feed point then overlaps an M8 strap of its own net. A feed point that must run along M9 to the next strap of its net loses millivolts on the way (15 to 17 mV on the two feeds next to ``u_lmem1`` in run ``ir-1``, 8 um from the strap). M8 and M9 stay at 2.0 um, the maximum width of both layers, and the M8 pairs keep the minimum spacing of 1.0 um. The M5 straps over the SRAMs are 0.216 um wide, the width at which the kit's wide via rules give four cuts to M6. They stay at a pitch of 2.7 um, because straps every 1.35 um lowered the worst drop by only 0.6 mV and raised the overflow of global routing by about 60% (runs ``ir-3``, ``ir-4`` and ``ir-7``).
 
