@@ -594,6 +594,17 @@ module mdet_tile_tb;
     run_tile();
   endtask
 
+  // power-up, the run's first matrices, then its first blocks with the output held as given
+  task automatic start_traffic(int block_backpressure = 0);
+    start_tile();
+    backpressure = 0;
+    release_matrices(params[PAR_SPECIAL]);
+    wait_matrices(params[PAR_SPECIAL]);
+    backpressure = block_backpressure;
+    release_blocks(params[PAR_SPECIAL + 1]);
+    wait_blocks_in(params[PAR_SPECIAL + 1]);
+  endtask
+
   task automatic check_all_out();
     if (out_packet != packet_count)
       error($sformatf("%0d of %0d packets were checked", out_packet, packet_count));
@@ -888,14 +899,8 @@ module mdet_tile_tb;
   endtask
 
   task automatic test_hupdate();
-    start_tile();
-    backpressure = 0;
-
     // old matrix in, the block on its index in, then the new matrix during the build
-    release_matrices(params[PAR_SPECIAL]);
-    wait_matrices(params[PAR_SPECIAL]);
-    release_blocks(params[PAR_SPECIAL + 1]);
-    wait_blocks_in(params[PAR_SPECIAL + 1]);
+    start_traffic();
     repeat (params[PAR_DELAY]) @(posedge clk);
     release_matrices(params[PAR_SPECIAL] + 1);
     wait_matrices(params[PAR_SPECIAL] + 1);
@@ -950,16 +955,10 @@ module mdet_tile_tb;
   task automatic test_order();
     int queued;
     logic [31:0] status;
-    start_tile();
-    backpressure = 0;
-    release_matrices(params[PAR_SPECIAL]);
-    wait_matrices(params[PAR_SPECIAL]);
 
     // blocks on one index fill the vector store behind a stalled output
+    start_traffic(2);
     queued = params[PAR_SPECIAL + 1];
-    backpressure = 2;
-    release_blocks(queued);
-    wait_blocks_in(queued);
     repeat (600) @(posedge clk);
     @(negedge clk);
     if (y_axis_tready)
@@ -989,12 +988,7 @@ module mdet_tile_tb;
   endtask
 
   task automatic test_wb_twice();
-    start_tile();
-    backpressure = 0;
-    release_matrices(params[PAR_SPECIAL]);
-    wait_matrices(params[PAR_SPECIAL]);
-    release_blocks(params[PAR_SPECIAL + 1]);
-    wait_blocks_in(params[PAR_SPECIAL + 1]);
+    start_traffic();
 
     // both matrices complete within the build, which takes over a hundred cycles
     repeat (params[PAR_DELAY]) @(posedge clk);
@@ -1136,15 +1130,10 @@ module mdet_tile_tb;
     logic [31:0] data;
     logic slverr;
     logic done;
-    start_tile();
-    backpressure = 0;
-    release_matrices(params[PAR_SPECIAL]);
-    wait_matrices(params[PAR_SPECIAL]);
+    start_traffic();
     apb_write(REG_CMEM_ADDR, CANCEL_ADDR);
     apb_write(REG_CMEM_WDATA_LO, ~cmem_image[CANCEL_ADDR][31:0]);
-    release_blocks(1);
-    wait_blocks_in(1);
-    repeat (params[PAR_SPECIAL + 1]) @(posedge clk);
+    repeat (params[PAR_DELAY]) @(posedge clk);
     fork
       begin
         apb_access(1'b1, REG_CMEM_WDATA_HI, ~cmem_image[CANCEL_ADDR][63:32], data, slverr, done);

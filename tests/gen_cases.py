@@ -678,7 +678,8 @@ def apb_reset_cancel(case):
         case.matrix(index, channel)
     case.params[PAR_SPECIAL] = 2
     case.block(i, MMSE, QAM256, channels[i], noise_for(gain, QAM256))
-    case.params[PAR_SPECIAL + 1] = 10
+    case.params[PAR_SPECIAL + 1] = 1
+    case.params[PAR_DELAY] = 10
 
     # N0 written after the APB reset reaches the blocks that start after it
     case.params[PAR_SPECIAL + 2] = n0_register(noise_for(gain, QAM64, 3.0))
