@@ -183,7 +183,7 @@ The tile holds up to eight blocks of vectors. ``y_axis_tready`` is low while all
 LLR stream
 ----------
 
-Every block, well formed or not, gives one packet, and packets leave in the order in which their blocks' first beats arrived. With ``Q`` bits per symbol (2, 4, 6 or 8), a packet holds ``4 x 32 x Q`` LLRs in stream-major order: stream ``s`` from 0 to 3, then vector ``v`` from 0 to 31, then bit ``b`` from 0 to ``Q-1``. LLR number ``n`` of the packet is in bits ``8(n mod 8)+7 : 8(n mod 8)`` of beat ``n / 8``. A packet is therefore 32, 64, 96 or 128 beats, with ``tlast`` on its last beat.
+Every block, well formed or not, gives one packet, and packets leave in the order in which their blocks' first beats arrived. This holds for programs of software's own only when they keep the rule at the end of the register section. With ``Q`` bits per symbol (2, 4, 6 or 8), a packet holds ``4 x 32 x Q`` LLRs in stream-major order: stream ``s`` from 0 to 3, then vector ``v`` from 0 to 31, then bit ``b`` from 0 to ``Q-1``. LLR number ``n`` of the packet is in bits ``8(n mod 8)+7 : 8(n mod 8)`` of beat ``n / 8``. A packet is therefore 32, 64, 96 or 128 beats, with ``tlast`` on its last beat.
 
 Each LLR is a signed 8-bit value between -127 and 127. A positive value says that the bit is more likely 0. The bits of a symbol follow the modulation mapping of 3GPP TS 38.211 (NR, Physical channels and modulation, section 5.1), so that even bits ``b0, b2, ...`` are carried by the in-phase part and odd bits by the quadrature part. Stream ``s`` is column ``s`` of ``H`` in every mode, including ordered MMSE-SIC, whose detection order does not change the packet order.
 
@@ -381,4 +381,4 @@ All registers are 32 bits. Unlisted bits read as 0 and ignore writes. An access 
      - 0x0
      - bits 63:32 captured by the last read of ``CMEM_RDATA_LO``; a read increments ``CMEM_ADDR`` modulo 128
 
-The configuration memory has no reset. Software loads it with the image in the specification before setting ``CTRL.RUN``. ``PIVOT_CYCLES`` counts from the cycle that the pivot leaves its element to the cycle that every element holds its updated value, both included.
+The configuration memory has no reset. Software loads it before setting ``CTRL.RUN``, either with the image of the specification or with programs of its own in the word format of the specification, and points ``PROG`` at their entry words. Any program may be written. The specification's section "Program execution" states what the sequencer does with it, and that a block gives its one packet only when its program runs one EQUALIZE word, with four passes in ordered MMSE-SIC and one in the linear modes, followed by two END words. ``PIVOT_CYCLES`` counts from the cycle that the pivot leaves its element to the cycle that every element holds its updated value, both included.
