@@ -12,16 +12,23 @@ in the tile, and it appends one packet for every block that starts.
     block(index, mode, mod, y)   one well-formed block, y[v][j] = (I, Q)
     write(register, value)       core register write, by address or name
     read(register)               the value that a read returns (None for STATUS)
+    load_cmem(image)             128 configuration words written by software
     core_reset(), apb_reset()
     refused_access()             an APB access to the core refused in a reset
 
 A block starts when its last beat is taken while CTRL.RUN is 1, or, when it
-arrives with RUN clear, at the write that sets RUN. It samples N0 and
-LLR_SHIFT and looks up its index's state then. A linear MMSE build writes
-its filter back after the events that follow it with race=True, which
-stand for a matrix completing between the build's read and its write-back.
-Any such matrix for the build's index drops the write-back, also when two of
-them leave the generation bit as the build read it.
+arrives with RUN clear, at the write that sets RUN. It samples N0,
+LLR_SHIFT and PROG and looks up its index's state then. A linear MMSE
+build writes its filter back after the events that follow it with
+race=True, which stand for a matrix completing between the build's read
+and its write-back. Any such matrix for the build's index drops the
+write-back, also when two of them leave the generation bit as the build
+read it.
+
+Until load_cmem is called, the configuration memory holds the
+specification's image. After it, the program of each block that runs one
+must execute the data words of the standard program of its mode
+(model.program), or the block raises ProgramError.
 
 packets holds the expected packets, each a list of 64-bit beats, and
 packet_info their index, mode, modulation, zero flag and epoch. The epoch
@@ -32,7 +39,7 @@ run(events) applies (method name, arguments...) tuples to a new Tile and
 returns (packets, ERR, APB_STATUS).
 """
 
-from model import array, llr
+from model import array, llr, program
 
 EMPTY, CHANNEL, FILTER = 0, 1, 2
 MRC, MMSE, SIC = 0, 1, 2
@@ -53,6 +60,7 @@ REGISTERS = {
 }
 
 VECTORS = 32
+PROG_RESET = 0x00201000
 
 
 def _s12(value):
@@ -77,6 +85,7 @@ class Tile:
         self.packet_info = []
         self.epoch = 0
         self.apb_status = 0
+        self.image = None
         self._reset_core()
 
     def _reset_core(self):
@@ -179,9 +188,12 @@ class Tile:
         index, mode, mod = blk["index"], blk["mode"], blk["mod"]
         state = self.state[index]
         result = None
+        stored = mode == MMSE and state == FILTER
+        if self.image is not None and not blk["bad"] and (stored or state == CHANNEL):
+            program.check(self.image, PROG_RESET if self.prog is None else self.prog, mode, stored)
         if blk["bad"]:
             pass
-        elif mode == MMSE and state == FILTER:
+        elif stored:
             h, exponent = self.channel[index]
             result = array.detect_block(h, exponent, blk["y"], mode, self.n0, stored=self.filter[index])
         elif state == CHANNEL:
@@ -254,6 +266,11 @@ class Tile:
             REGISTERS["BLOCKS_DONE"]: self.blocks_done & 0xFFFFFFFF,
         }
         return values.get(address)
+
+    # configuration memory, kept through a core reset
+
+    def load_cmem(self, image):
+        self.image = list(image)
 
     # resets
 
