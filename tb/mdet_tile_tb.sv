@@ -31,6 +31,7 @@ module mdet_tile_tb;
   localparam int PAR_PROG = 3;
   localparam int PAR_PHASES = 4;
   localparam int PAR_DELAY = 5;
+  localparam int PAR_CMEM = 6;
   localparam int PAR_PHASE = 8;
   localparam int PAR_ERR = 24;
   localparam int PAR_EXTRA = 32;
@@ -164,7 +165,10 @@ module mdet_tile_tb;
     for (int i = 0; i < LLR_DEPTH; i++)
       llr_expect[i] = '0;
     $readmemh({prefix, "_par.hex"}, params);
-    $readmemh("tests/cases/cmem_image.hex", cmem_image);
+    if (params[PAR_CMEM] != 0)
+      $readmemh({prefix, "_cmem.hex"}, cmem_image);
+    else
+      $readmemh("tests/cases/cmem_image.hex", cmem_image);
     $readmemh({prefix, "_llr.hex"}, llr_expect);
     u_h_source.load({prefix, "_h.hex"});
     u_y_source.load({prefix, "_y.hex"});
@@ -1274,6 +1278,20 @@ module mdet_tile_tb;
     finish_phase(1);
   endtask
 
+  // blocks through programs of other shapes, then through the standard programs after PROG is written back
+  task automatic test_programs();
+    start_tile();
+    backpressure = 1;
+    stall_percent = 30;
+    for (int phase = 0; phase < params[PAR_PHASES]; phase++) begin
+      if (phase > 0)
+        configure(params[PAR_EXTRA + 2 * phase], params[PAR_EXTRA + 2 * phase + 1]);
+      apb_write(REG_PROG, params[PAR_SPECIAL + phase]);
+      check_reg(REG_PROG, params[PAR_SPECIAL + phase], "PROG");
+      run_phase(phase);
+    end
+  endtask
+
   // state that a test leaves behind, cleared before the next test of a group
   task automatic reset_bench();
     checking = 1'b0;
@@ -1318,6 +1336,7 @@ module mdet_tile_tb;
       "apb_reset_cancel": test_apb_reset_cancel();
       "run_gate": test_run_gate();
       "cut_stream": test_cut_stream();
+      "programs": test_programs();
       default: error($sformatf("no test named %s", test));
     endcase
     check_all_out();
@@ -1331,6 +1350,7 @@ module mdet_tile_tb;
       run = "workload";
     case (run)
       "requests": group = '{"hupdate", "wb_twice", "order", "run_gate"};
+      "registers": group = '{"registers", "programs"};
       "resets": group = '{"core_reset", "apb_reset", "short_core_reset", "apb_reset_cancel", "cut_stream"};
       default: group = '{run};
     endcase
