@@ -3,7 +3,51 @@ Mutation check
 
 The sign-off command's mutation check draws 30 mutants over all modules and 20 more in control logic, and needs 26 and 14 of them caught. Its first run (``portable-mut``, RTL 7f2951a) caught 23 of 30 and 18 of 20. A new phase of the ``sic`` run (commit ae4771d) loads two channels whose columns 2 and 3 are equal, with N0 far below the channel noise, so that the twin detected first gets a filter row of a few bits; it catches mutant 1 (bit 3 of the row adder's leading-bit length inverted), which no other run reached. The rerun (``mutk-mut``) caught 24 of 30 and 18 of 20.
 
-The sign-off command did not try the survivors for differences that no output uses, and printed that the design is too large for that analysis. Each remaining survivor was instead read against the specification and the mutated line, with this outcome. None of these is a proof.
+The check was run again (run ``so-mut``) on the RTL of 6d70852 with the bench of d813c80, which adds the directed tests of R14 to R19 of the design review. It drew the same mutants and left the same eight survivors, 24 of 30 over all modules and 18 of 20 in control logic, and again did not try the survivors for unused differences ("the design is too large").
+
+Programs of other shapes
+------------------------
+
+Mutant 104 loads the loop count whenever the current word is a LOOP in its last cycle, in every state of the sequencer and not only in the execute state. The word register can hold a word that does not run, after a jump or after END, once that word has arrived before the jump or END leaves. The standard programs never put a LOOP there, and the earlier argument for this mutant rested on the standard image. Software may load any program, so the specification now states how programs run (section "Program execution"), and the tile model follows a program's control words and predicts every program that runs the standard data words in the standard order (``model/program.py``).
+
+The ``programs`` test, now in the ``registers`` run, loads an image with three programs of other shapes. Its ordered MMSE-SIC program loops back from NEXT through a JUMP whose next word is a LOOP with a count of 2, which never runs in the design. With the mutant in, the count becomes 2 at the first jump back, so the loop ends after two stages and the block waits for row scales that never come. A first version put the LOOP right after NEXT and did not catch the mutant, because a one-cycle NEXT after a pivot step leaves before the word after it has arrived.
+
+The mutant's command of run ``bench/so-mut`` (``mutants/runs/104.log.cmd``) fails, and passes with ``+signoff_mutant=104`` removed:
+
+.. code-block:: text
+
+   programs: done at cycle 331463 with 8 errors so far
+   BENCH FAIL registers: 8 errors
+
+   programs: done at cycle 49095 with 0 errors so far
+   BENCH PASS
+
+Writing the test also showed that the sequencer does not keep to the address order after EQUALIZE. It skips the word that follows an EQUALIZE and runs the word after it twice, which the standard image hides with two END words after each EQUALIZE. A linear MMSE program whose EQUALIZE was followed by one END and then by another program failed an assertion of the LLR unit (``sym_valid`` with no block held), and an MRC program with EQUALIZE, END, EQUALIZE, END, END gave three packets for one block. The specification now requires two END words after every EQUALIZE, and the model refuses a program without them. The RTL was left as it is, and the rule binds software's programs for as long as it is.
+
+.. list-table:: Runs ``so-mut`` and ``bench/so-mut``, RTL 5b97b88, bench of d813c80 and 4290aa7
+   :header-rows: 1
+
+   * - Draw
+     - ``so-mut``
+     - ``bench/so-mut``
+     - Needed
+   * - all modules
+     - 24 of 30
+     - 24 of 30
+     - 26
+   * - control logic
+     - 18 of 20
+     - 19 of 20
+     - 14
+
+The draw was seed 0, with no kept modules or exclusions, and gave the same 50 mutants. The bench's eleven runs took 4.1 s together in run ``bench/so-bench`` (design, bench and coverage), with 98.2% of lines and 96.7% of branches covered. The check over all modules still fails.
+
+Survivors
+---------
+
+Each of the other survivors was read again from its mutated netlist and tried against input sequences that the interface allows. A probe case of seven phases was run on the mutated bench, in place of the ``states`` run's case. Its first three phases put QPSK blocks right after 256-QAM, 16-QAM and 64-QAM blocks in all three modes, with channel gains of 0.1, 0.4 and 0.9, noise from 10 dB below to 15 dB above the usual operating point and ``LLR_SHIFT`` of 7, 0 and 3. The other four scale the rows of the channels by up to 64 against each other, under N0 of 4.0, 0.5, 1e-7 and 2e-9, with blocks built and stored in every mode, and one of them saturated a pivot. The probe passed without a mutant, and mutants 0, 5, 13, 16, 26 and 27 all survived it. It was not added to the bench, because it catches nothing that the bench does not.
+
+The arguments below are arguments and not proofs.
 
 .. list-table::
    :header-rows: 1
@@ -12,30 +56,23 @@ The sign-off command did not try the survivors for differences that no output us
      - Change
      - Why no output can change
    * - 0
-     - ``rtl/mdet_pe.sv``: negate flag of the diagonal-only Gram operation in element (1,0)
-     - off the diagonal the operand is forced to zero, and a negated zero adds zero
+     - ``rtl/mdet_pe.sv``: negate flag of the diagonal-only Gram operation in element (1,0), never set
+     - off the diagonal the multiplier operand of this operation is forced to zero, and the flag is registered with that product, so zero is added either way
    * - 5
-     - ``rtl/mdet_llr_dim.sv``: threshold 1 read for QPSK
-     - QPSK has no slicing threshold, and the modulation changes only at a block start
+     - ``rtl/mdet_llr_dim.sv``: for QPSK, the lower edge of the decision cell takes a 256-QAM threshold
+     - the edge is taken only when the slicer's thermometer code is not zero, which QPSK never gives. The code is formed with the modulation of the cycle before, so the two disagree only in the cycle after ``blk_start``. A block starts only after the last symbol of the one before has left the pipeline, its own first symbol comes a cycle later or more, and the buffer writes take valid symbols only.
    * - 13
      - ``rtl/mdet_clock_gate.sv``: test enable of element (3,1)'s gate stuck at 1
-     - every element register that the gate would hold sees its write condition false while the gate is closed
+     - the element gates and the array's bus gate share one enable. While they are closed every input of the element is held, and the 15 cycles of drain after a block leave every control at its idle value, so the extra clock edges load each register with the value it holds. ``scan_en`` at 1 opens every gate in both designs.
    * - 16
-     - ``rtl/fakeram7_128x64_model.sv``: write enable of ``u_lmem0`` stuck at 1
-     - each word is read once, and the next block using the buffer writes every word before it is read
+     - ``rtl/fakeram7_128x64_model.sv``: write enable of ``u_lmem0`` stuck at 1, so a read also writes
+     - the output unit reads each word of a packet once, after the LLR unit has written every word of it, and a packet of zero LLRs reads nothing, so a word that a read overwrites is written again before it is read
    * - 26
-     - ``rtl/mdet_seq.sv``: bit 4 of the gain exponent term stuck at 1
-     - the reciprocal keeps only the low five bits of the shift and the parity of the exponent, which do not change
+     - ``rtl/mdet_seq.sv``: bit 6 of the exponent of a stored gain into the reciprocal set
+     - the bit changes only gains with an exponent field of 12 to 15, whose exponent then grows by 64. The reciprocal returns a ``delta`` lower by 32, with the same five stored bits and the same parity. The ``modulations`` run stores gains with exponent fields of 13 to 15.
    * - 27
-     - ``rtl/mdet_pe.sv``: exponent of the Q product in element (2,3)
-     - that operation acts on the diagonal only, and the off-diagonal result is overwritten before it is read
-   * - 104
-     - ``rtl/mdet_seq.sv``: loop count loaded outside the execute state
-     - with the specification's configuration image, every read of the count follows its LOOP word in the same block
+     - ``rtl/mdet_pe.sv``: exponent of the noise product in element (2,3)
+     - the product acts on the diagonal only. Off the diagonal it sets the accumulator exponent, which the first filter product sets again, and the normalization between them writes nothing there.
    * - 107
-     - ``rtl/mdet_seq.sv``: LLR_SHIFT sampled in every idle cycle
+     - ``rtl/mdet_seq.sv``: ``LLR_SHIFT`` sampled in every idle cycle
      - the sample is read only after the cycle that takes a block, which loads the current value in both designs
-
-Mutant 104 could be told apart by a program other than the specification's image, which the reference model cannot predict, so no test of it was written. The check stays open in ``signoff/pending`` at 24 of 30.
-
-The check was run again (run ``so-mut``) on the RTL of 6d70852 with the bench of d813c80, which adds the directed tests of R14 to R19 of the design review. It drew the same mutants and left the same eight survivors, 24 of 30 over all modules and 18 of 20 in control logic, and again did not try the survivors for unused differences ("the design is too large").
