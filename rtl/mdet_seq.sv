@@ -194,6 +194,7 @@ module mdet_seq (
   // verilator lint_on UNUSEDSIGNAL
   logic [63:0] next_word;
   logic        next_ready;
+  logic        word_held;
   logic [7:0]  tick;
   logic [1:0]  stage;
   logic [3:0]  loop_count;
@@ -521,6 +522,7 @@ module mdet_seq (
       ev_state_err <= 1'b0;
       h_load <= 1'b0;
       next_ready <= 1'b0;
+      word_held <= 1'b0;
       fetch_pending <= 1'b0;
       fetch_issue <= 1'b0;
       streaming <= 1'b0;
@@ -704,6 +706,7 @@ module mdet_seq (
               end
               OP_EQUALIZE: begin
                 passes <= pass_field;
+                word_held <= next_ready || fetch_pending;
                 state <= S_START;
               end
               default: begin
@@ -756,9 +759,9 @@ module mdet_seq (
                 end
               end
             end
-          end else if (next_ready) begin
-            word <= next_word;
-            next_ready <= 1'b0;
+          end else if (word_held) begin
+            // the word after EQUALIZE was taken from the prefetch before streaming
+            word_held <= 1'b0;
             tick <= '0;
             state <= S_EXEC;
           end else begin
