@@ -106,8 +106,7 @@ views: $(LAST).gds $(LAST).def $(VIEW_FILES)
 # Each view read back as a parent reads it: the LEF with the kit's technology LEF, each SDC alone
 # with the netlist and the SPEF, and each timing model in a parent with nothing but the tile.
 READBACK = $(VIEWS)/readback
-STA ?= sta
-TIME_VIEWS = $(STA) -no_init -no_splash -threads $(THREADS) -exit
+TIME_VIEWS = $(RUN_LAYOUT)
 TECH_LEF = $(firstword $(LEF_FILES))
 LIBS_ss = $(CELL_LIBS) $(MACRO_LIBS)
 LIBS_ff = $(FAST_CELL_LIBS) $(MACRO_LIBS)
@@ -122,7 +121,7 @@ flow_slack = $(shell sed -n 's/^after $(1): setup wns \([-0-9.]*\) tns [-0-9.]*,
 check-views-lef: $(VIEWS)/$(DESIGN).lef
 	@mkdir -p $(READBACK)
 	@INTERFACE_DOC=doc/interface.rst TECH_LEF=$(TECH_LEF) VIEW_LEF=$< PIN_TABLE=$(READBACK)/lef_pins.txt \
-	    $(TIMEOUT) $(OPENROAD) -no_init -exit scripts/views/read_lef.tcl > $(READBACK)/lef.log 2>&1 \
+	    $(TIMEOUT) $(RUN_LAYOUT) scripts/views/read_lef.tcl > $(READBACK)/lef.log 2>&1 \
 	    || { grep -E "FAIL|ERROR" $(READBACK)/lef.log; exit 1; }
 	@grep -E "^(VDD|VSS|obstruction M[89]|[0-9]+ signal pins|CHECK)" $(READBACK)/lef.log
 
@@ -173,7 +172,7 @@ check-views-cases: check-views-lib-ss
 	@mkdir -p $(READBACK)/cases
 	@sed '0,/LAYER M4 ;/s//LAYER M6 ;/' $(VIEWS)/$(DESIGN).lef > $(READBACK)/cases/pin_layer.lef
 	$(call expect_failure,INTERFACE_DOC=doc/interface.rst TECH_LEF=$(TECH_LEF) VIEW_LEF=$(READBACK)/cases/pin_layer.lef \
-	    PIN_TABLE=$(READBACK)/cases/lef_pins.txt $(OPENROAD) -no_init -exit scripts/views/read_lef.tcl,\
+	    PIN_TABLE=$(READBACK)/cases/lef_pins.txt $(RUN_LAYOUT) scripts/views/read_lef.tcl,\
 	    $(READBACK)/cases/pin_layer.log,apb_paddr[0]: on M6)
 	@{ echo 'source /opt/signoff/sdc.tcl'; cat $(VIEWS)/$(DESIGN)_func_ss.sdc; } > $(READBACK)/cases/sourced.sdc
 	$(call expect_failure,LIB_FILES="$(LIBS_ss)" VIEW_SDC=$(READBACK)/cases/sourced.sdc VIEW_NETLIST=$(VIEWS)/$(DESIGN).v \

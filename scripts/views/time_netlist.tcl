@@ -25,7 +25,7 @@ foreach line [split [read $channel] "\n"] {
         {\[\s*(open|exec|file|glob)\s} "reads a file"
         {[A-Za-z0-9_.-]*/[A-Za-z0-9_.-]+\.(tcl|sdc|lib|v|spef)\M} "names a file"
     } {
-        if {[regexp $pattern $line]} { fail "$sdc:$number $what: [string trim $line]" }
+        if {[regexp -- $pattern $line]} { fail "$sdc:$number $what: [string trim $line]" }
     }
 }
 close $channel
