@@ -93,15 +93,26 @@ Overflow in tracks at the first global route, by layer, and at the end of the gl
      - 1,039,027 um
      - +19.1 ps, +10.0 ps
      - 0 (dropped, see above)
+   * - ``closure-2``
+     - as ``mac1``, RTL 89f57da, clean build
+     - 238
+     - 330
+     - 83
+     - 7
+     - 658
+     - 648
+     - 1,035,161 um
+     - +19.4 ps, +9.7 ps
+     - 0
 
-Runs ``pins1`` and ``pins2`` differ only in the repair stages, whose second design repair had changed nothing, yet their overflow differs by 900 tracks. The overflow of one draw therefore moves by several hundred tracks with the course that timing repair takes, and only the larger steps above are clear of that spread. The share of the overflow in the strap columns was 62% in ``lead-route-4``, 79% in ``mac1`` and 72% in ``strap1``.
+Runs ``pins1`` and ``pins2`` differ only in the repair stages, whose second design repair had changed nothing, yet their overflow differs by 900 tracks. The overflow of one draw therefore moves by several hundred tracks with the course that timing repair takes, and only the larger steps above are clear of that spread. The share of the overflow in the strap columns was 62% in ``lead-route-4``, 79% in ``mac1``, 72% in ``strap1`` and 88% in ``closure-2``. A clean build of the commit of ``mac1`` (run ``closure-1``) gave an ECO database identical to that of ``mac1``, so the flow repeats exactly at eight threads.
 
-The overflow did not reach zero. The best figure that keeps the grid, 989 tracks at the first route in ``mac1`` on 966 edges (1,088 after the repair), all with free tracks, lies in the gcells over the M5 strap columns and under the SRAM row at x = 100 to 175 um. Its cause is the one above: about 2,000 nets cross from the west band into the array through the 58 um of height that the macro row leaves open, across columns of via stacks. Removing it would take a change of the data flow between the channel memories and the array, or of the row itself, which the plan fixes. Detailed routing was started from this state because every overflowed edge still had free tracks, and it finished with no violations in each run.
+The overflow did not reach zero. The closure candidate ``closure-2`` (the flow of ``mac1`` on the RTL of 89f57da, which changes one control path of the sequencer, built from a clean folder) reached 658 tracks at the first route on 646 edges, and 648 after the repair, all with free tracks. 88% of it lies in the gcells over the M5 strap columns, under the SRAM row and in the array's west part at x = 100 to 180 um. Its cause is the one above: about 2,000 nets cross from the west band into the array through the 58 um of height that the macro row leaves open, across columns of via stacks. Removing it would take a change of the data flow between the channel memories and the array, or of the row itself, which the plan fixes. Detailed routing was started from this state because every overflowed edge still had free tracks, and it finished with no violations in each run.
 
-The map below (``scripts/congestion_map.py`` on the congestion report of the global-route stage) shows the overflow in bins of 2 um, yellow for one track and red for eight or more, over the die and its macros, before (``lead-route-4``) and after (``mac1``, the layout that was then built again from a clean folder as ``closure-1``, with an identical ECO database).
+The map below (``scripts/congestion_map.py`` on the congestion report of the global-route stage) shows the overflow in bins of 2 um, yellow for one track and red for eight or more, over the die and its macros, before (``lead-route-4``) and after (``closure-2``).
 
 .. image:: congestion_lead-route-4.png
    :alt: global-route overflow of run lead-route-4
 
-.. image:: congestion_mac1.png
-   :alt: global-route overflow of run mac1
+.. image:: congestion_closure-2.png
+   :alt: global-route overflow of run closure-2
