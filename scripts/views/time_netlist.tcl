@@ -2,9 +2,9 @@ source scripts/views/ports.tcl
 
 set top $::env(DESIGN_TOP)
 set sdc $::env(VIEW_SDC)
-# The open timer and the flow's differ by up to about 5 ps on the same constraints, as on
-# the path into the scan lockup latch.
-set tolerance 10.0
+# The stand-alone SDC writes the reference register's arrivals as numbers, which moved the worst
+# slack by up to 2.6 ps against the flow's own constraints (closure-2, FF setup).
+set tolerance 5.0
 set failures 0
 
 proc fail {message} {
