@@ -3,7 +3,7 @@ Integration notes
 
 The tile ``mdet_tile`` is one flat hard block with its own clock trees, power grid and thirteen SRAM macros. The modem places four copies in a row in the strip between the channel estimator to the north and the LDPC decoder to the south. Each copy takes its matrices and vectors on the north edge, returns LLRs on the south edge, and is configured over APB on the west edge. Port behaviour is defined in the interface document, and the floorplan and power grid in the specification's sections of those names.
 
-Every figure below sits in a table that names the run it was measured in. The database is that of run ``lead-route-4`` (commit 6d70852, RTL 5b97b88), and the sign-off figures are those of run ``signoff-full-3`` on it. The read-back figures come from run ``views-1``, which read the views of the same database and is recorded in the run record "Hand-off views and their read-back". A later closure build replaces the tables row by row.
+Every figure below sits in a table that names the run it comes from. The database is that of run ``closure-2`` (RTL and flow of commit 89f57da), and the sign-off figures are those of run ``signoff-full-4`` on it. The read-back figures come from run ``views-2``, which read the views of the same database and is recorded in the run record "Hand-off views and their read-back". A later closure build replaces the tables row by row.
 
 Views
 -----
@@ -43,14 +43,14 @@ Views
 
 The kit has no layout of the SRAM macros, so each of the thirteen is an empty cell of its macro's name (``fakeram_256x64``, ``fakeram7_128x64``) in the GDS, which a merge or check at the parent therefore sees as a black box. The kit has one set of RC rules, so the two SPEF files come from the same rules and differ only in rounding and in the order of some nodes. The timing models are written from constraints without ``set_driving_cell``, because the model would otherwise count the clock port's driver into every arc. Each model covers the ``func`` mode only. The shift mode is timed from the netlist, the parasitics and its SDC.
 
-Each SDC holds the whole constraint set of its mode, drivers and loads included. It sources no file and names no reference pin. The port delays are written as numbers that already contain the clock arrival that the budgets count from (see Port timing), and a comment at the top of the file names the register and the arrivals used.
+Each SDC holds the whole constraint set of its mode, drivers and loads included. It sources no file and names no reference pin. The port delays are written as numbers that already contain the clock arrival that the budgets count from (see Port timing), and a comment at the top of the file names the clock pin and the arrivals used.
 
 Outline and pins
 ----------------
 
 The abstract is a ``CLASS BLOCK`` macro with its origin at the lower left corner.
 
-.. list-table:: Outline (``lead-route-4``)
+.. list-table:: Outline (``closure-2``)
    :header-rows: 1
 
    * - Quantity
@@ -64,9 +64,9 @@ The abstract is a ``CLASS BLOCK`` macro with its origin at the lower left corner
    * - supply pins
      - 31 straps each of ``VDD`` and ``VSS`` on M9 (see Power)
 
-Every signal pin sits on the edge that the floorplan gives its interface. Pins on the west edge are on M4, pins on the north and south edges on M5. The pin placer set the bits of a bus in its own order within the span, so the LEF gives the position of each bit. The table lists the spans along each edge, west to east on the long edges and south to north on the west edge.
+Every signal pin sits on the edge that the floorplan gives its interface. Pins on the west edge are on M4, pins on the north and south edges on M5. The pins are placed after a first global placement, so each span lies near the logic it serves. The pin placer sets the bits of a bus in its own order within the span, so the LEF gives the position of each bit. The table lists the spans along each edge, west to east on the long edges and south to north on the west edge.
 
-.. list-table:: Pin spans (``lead-route-4``)
+.. list-table:: Pin spans (``closure-2``)
    :header-rows: 1
 
    * - Edge, layer
@@ -74,7 +74,7 @@ Every signal pin sits on the edge that the floorplan gives its interface. Pins o
      - Span (um)
    * - north, M5
      - ``h_axis_tdata``, with ``h_axis_tlast``, ``h_axis_tready`` and ``h_axis_tvalid`` among its bits
-     - 65.388 to 122.124
+     - 47.820 to 138.060
    * - north, M5
      - ``h_axis_tuser``
      - 138.156 to 139.596
@@ -83,31 +83,33 @@ Every signal pin sits on the edge that the floorplan gives its interface. Pins o
      - 287.148 to 288.492
    * - north, M5
      - ``y_axis_tdata``
-     - 365.196 to 381.900
+     - 339.948 to 380.748
    * - north, M5
      - ``y_axis_tuser[15:12]``, which the tile ignores
      - 397.548 to 397.836
    * - south, M5
      - ``llr_axis_tdata``, ``llr_axis_tvalid``, ``llr_axis_tlast``, ``llr_axis_tready``
-     - 326.124 to 342.540
+     - 324.012 to 340.140
    * - west, M4
      - ``scan_in[7:3]``
      - 2.124 to 2.508
    * - west, M4
      - ``apb_prdata``, ``apb_pwdata``, ``apb_paddr[11:2]``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pready``, ``apb_pslverr``, ``pclk``, ``presetn``
-     - 10.956 to 21.036
+     - 9.708 to 20.364
    * - west, M4
      - ``scan_en``
-     - 42.252
+     - 47.532
    * - west, M4
      - ``clk``
-     - 53.580
+     - 48.492
    * - west, M4
      - ``scan_out[7:0]``
-     - 56.748 to 57.612
+     - 53.580 to 54.828
    * - west, M4
      - ``scan_in[2:0]``, ``apb_paddr[1:0]`` (ignored), ``rst_n``
      - 57.804 to 58.284
+
+The two data spans of the north edge are not filled evenly. Of the 96 bits of ``h_axis_tdata``, 46 lie at the track pitch of 0.096 um from 133.356 um on, and the others are spread west of them. Of those of ``y_axis_tdata``, 73 lie at the track pitch from 339.948 to 347.148 um, and the others are spread east of them up to 380.748 um.
 
 The east edge has no pins.
 
@@ -123,7 +125,7 @@ Power
 
 ``VDD`` and ``VSS`` are pins on the tile's M9 straps, 2.0 um wide, running the height of the core from y = 1.071 to 100.449 um. The parent's grid lands on them from the layer above M9.
 
-.. list-table:: Supply pins and feed points (``lead-route-4``)
+.. list-table:: Supply pins and feed points (``closure-2``)
    :header-rows: 1
 
    * - Net
@@ -136,32 +138,32 @@ Power
      - x = 18.75 + 12.5 i, i = 0 to 30
      - x = 31.25 + 50 i, i = 0 to 7, at y = 25 and 75
 
-The static IR drop of the tile was analysed with an ideal supply at each of the sixteen feed points of each net, which ``power.sources`` in ``signoff/mdet_tile.toml`` lists. Each feed point lies over an M8 strap of its own net. The parent's grid must therefore supply each net at all sixteen points, and the tile's figure does not hold for a grid with fewer or other points.
+The static IR drop of the tile is analysed with an ideal supply at each of the sixteen feed points of each net, which ``power.sources`` in ``signoff/mdet_tile.toml`` lists. Each feed point lies over an M8 strap of its own net. The parent's grid must therefore supply each net at all sixteen points, and the tile's figure does not hold for a grid with fewer or other points.
 
 The limit is 2% of the supply per rail, 12.6 mV at SS (0.63 V), from the parent's source to the tile's cells. The drop in the parent's grid up to the feed points adds to the tile's own, so the parent may drop only what the tile leaves.
 
-.. list-table:: IR drop per rail at SS (``signoff-full-3``)
+.. list-table:: IR drop per rail at SS (``signoff-full-4``)
    :header-rows: 1
 
    * - Rail
      - Tile, feed points to cells
      - Left for the parent's grid
    * - ``VDD``
-     - 7.72 mV (1.22%), worst at ``u_lmem1``
-     - 4.88 mV (0.78%)
+     - signoff-full-4: pending
+     - signoff-full-4: pending
    * - ``VSS``
-     - 8.10 mV (1.29%), worst at ``u_lmem1``
-     - 4.50 mV (0.71%)
+     - signoff-full-4: pending
+     - signoff-full-4: pending
 
-.. list-table:: Power at SS on the sign-off workload (``signoff-full-3``)
+.. list-table:: Power at SS on the sign-off workload (``signoff-full-4``)
    :header-rows: 1
 
    * - Figure
      - Value
    * - tile
-     - 62.1 mW, about 99 mA per rail at 0.63 V
+     - signoff-full-4: pending
    * - of which the SRAMs
-     - 52.5 mW
+     - signoff-full-4: pending
 
 Clocks
 ------
@@ -177,45 +179,45 @@ Clocks
      - Greatest (ps)
      - Mean in sign-off (ps)
    * - ``clk``, SS
-     - 378.1
-     - 390.6
-     - 405.1
-     - 392.7
+     - 360.5
+     - 378.2
+     - 400.1
+     - signoff-full-4: pending
    * - ``clk``, FF
-     - 227.9
-     - 237.4
-     - 253.0
-     - 240.3
+     - 218.4
+     - 230.9
+     - 246.2
+     - signoff-full-4: pending
    * - ``pclk``, SS
-     - 379.5
-     - 380.0
-     - 380.5
-     - 379.3
+     - 356.9
+     - 357.3
+     - 357.5
+     - signoff-full-4: pending
    * - ``pclk``, FF
-     - 210.9
-     - 211.6
-     - 212.4
-     - 211.2
+     - 199.0
+     - 199.4
+     - 199.7
+     - signoff-full-4: pending
 
-The least, mean and greatest delays are from the own clock report (``make check-clocks``) of ``lead-route-4``, and the last column from the ``clocks`` check of ``signoff-full-3``, which extracts the wires again. The Liberty models carry the insertion delay as clock tree arcs on ``clk`` and ``pclk``, so a parent's timer that includes a block's internal latency sees it there.
+The least, mean and greatest delays are from the own clock report (``scripts/clock_report.tcl``, which ``make check-clocks`` runs) on the ECO database of ``closure-2``, and the last column from the ``clocks`` check of ``signoff-full-4``, which extracts the wires again. The Liberty models carry the insertion delay as clock tree arcs on ``clk`` and ``pclk``, so a parent's timer that includes a block's internal latency sees it there.
 
-.. list-table:: Other clock figures (own clock report, ``lead-route-4``)
+.. list-table:: Other clock figures (own clock report, ``closure-2``)
    :header-rows: 1
 
    * - Figure
      - SS
      - FF
    * - port registers of ``clk`` from the mean, at most
-     - 12.0 ps
-     - 14.8 ps
+     - 16.1 ps
+     - 10.3 ps
    * - port registers of ``pclk`` from the mean, at most
-     - 0.5 ps
-     - 0.7 ps
+     - 0.4 ps
+     - 0.4 ps
    * - SRAM clock pins from the register mean, at most
-     - 8.6 ps
-     - 3.9 ps
+     - 12.6 ps (``u_ymem0``)
+     - 8.4 ps (``u_ymem0``)
    * - clock-pin slew, at most
-     - 50.7 ps (``u_hmem3``)
+     - 50.9 ps (``u_hmem2``)
      - \-
 
 Port timing
@@ -223,7 +225,7 @@ Port timing
 
 The port budgets of the specification count from the mean clock arrival at the tile's registers. A budget B on an input means that the parent must deliver the data B after the clock edge as it reaches the tile's registers, that is B plus the insertion delay after the edge at the tile's clock pin. A budget B on an output is the time that the parent's logic has from the tile's pin to the next such edge. The port registers stay within 30 ps of the mean, so the budget holds for every port.
 
-.. list-table:: Port budgets and the worst slack left at them (``views-1``, stand-alone SDC with the netlist and the SPEF)
+.. list-table:: Port budgets and the worst slack left at them (``views-2``, stand-alone SDC with the netlist and the SPEF)
    :header-rows: 1
 
    * - Ports
@@ -236,78 +238,85 @@ The port budgets of the specification count from the mean clock arrival at the t
      - ``clk``
      - 500 ps
      - 4.5 ns
-     - 108.3, 49.6
-     - 376.6, 14.7
+     - 82.0, 60.2
+     - 384.7, 20.4
    * - ``h_axis_tready``, ``y_axis_tready``
      - ``clk``
      - 500 ps
      - 4.5 ns
-     - 366.8, 97.7
-     - 552.7, 30.2
+     - 450.8, 95.4
+     - 591.6, 31.0
    * - ``llr_axis_tready``
      - ``clk``
      - 560 ps
      - 4.5 ns
-     - 154.6, 104.3
-     - 395.7, 35.3
+     - 145.2, 94.7
+     - 389.8, 31.2
    * - ``llr_axis_*`` outputs
      - ``clk``
      - 560 ps
      - 4.5 ns
-     - 358.9, 60.9
-     - 507.2, 19.8
+     - 379.4, 63.6
+     - 524.2, 15.9
    * - ``apb_*`` inputs
      - ``pclk``
      - 4.5 ns
      - 4.5 ns
-     - 4557.2, 39.6
-     - 4948.9, 10.6
+     - 4570.6, 38.7
+     - 4953.7, 10.9
    * - ``apb_*`` outputs
      - ``pclk``
      - 4.5 ns
      - 4.5 ns
-     - 4998.4, 84.3
-     - 5162.0, 36.0
+     - 5016.2, 76.3
+     - 5170.2, 34.5
    * - ``scan_in``, ``scan_out``
      - ``clk``
      - 562.5 ps
      - 4.5 ns
-     - 130.9 (``scan_in[0]``), 79.6
-     - 364.3 (``scan_in[0]``), 27.2
+     - 156.6 (``scan_in[0]``), 87.1
+     - 376.1 (``scan_in[0]``), 27.9
    * - ``rst_n``, ``presetn``
      - none
      - one period of ``clk`` or ``pclk``
      - 10 ns
-     - 1167.6 and 9932.5, no hold check
-     - 1209.3 and 9967.1, no hold check
+     - 1165.9 and 9930.8, no hold check
+     - 1208.2 and 9966.2, no hold check
 
 Every budget has a least delay of 0, which sets the hold check. The constraints drive each data input with ``BUFx2_ASAP7_75t_R`` and each clock with ``BUFx4_ASAP7_75t_R``, and load each output with 5 fF. ``scan_out`` is held low by ``scan_en`` in mission mode and has no timed path there. ``scan_in[0]`` enters the chain at a ``pclk`` register, so in mission mode its path is bounded by the crossing's 1.25 ns limit and not by its budget.
 
-The flow picks the register nearest the mean and counts from its arrival, late for setup and early for hold. The stand-alone SDC writes that register's arrivals in as numbers, which reproduces the flow's input timing within a few picoseconds. On outputs the SDC loses the credit for the clock path that the output's register shares with that register, so its output slacks come out 20 to 60 ps below the flow's and the sign-off's (``views-1``).
+The port delays count from the clock pin nearest the mean arrival, a register's or an SRAM's, late for setup and early for hold. The pin is chosen when the constraints are read. The stand-alone SDC writes the chosen pin's arrivals in as numbers. Each view is written in a session of one corner, after the routed wires have been extracted, and takes the pin nearest the mean at that corner. The flow chooses over both corners, before the extraction, so the two can count from different pins.
 
-.. list-table:: Arrivals that the stand-alone SDC counts from (``views-1``)
+.. list-table:: Arrivals that the stand-alone SDC counts from (``views-2``)
    :header-rows: 1
 
    * - Clock, corner
+     - Clock pin
      - Early (ps)
      - Late (ps)
      - Mean of the registers (ps)
    * - ``clk``, SS
-     - 362.4
-     - 418.7
-     - 390.6
+     - ``u_lmem2.u_macro/clk``
+     - 352.5
+     - 403.8
+     - 378.2
    * - ``clk``, FF
-     - 219.6
-     - 255.2
-     - 237.4
+     - ``u_array.g_row[0].g_col[3].u_pe.n1_x[0]$_DFF_P_/CLK``
+     - 214.2
+     - 247.5
+     - 230.9
    * - ``pclk``, SS
-     - 353.5
-     - 406.5
-     - 380.0
+     - ``u_apb.apb_prdata[26]$_DFFE_PP_/CLK``
+     - 332.2
+     - 382.3
+     - 357.3
    * - ``pclk``, FF
-     - 198.0
-     - 225.3
-     - 211.6
+     - ``u_apb.apb_prdata[20]$_DFFE_PP_/CLK``
+     - 186.4
+     - 212.3
+     - 199.4
+
+On the saved database of ``closure-2``, the flow's constraints count ``clk`` from ``u_array.g_row[0].g_col[2].u_pe.a_m[0]$_DFFE_PP_/CLK`` at both corners. At SS that pin's arrival lies midway 4.9 ps after the register mean (354.4 ps early, 411.9 ps late), where the SDC's pin lies on it. The ``clk`` inputs therefore keep 8.1 ps more setup slack and 1.9 ps less hold slack at SS under the SDC than in the flow. Elsewhere the SDC gives the flow's input slacks within 0.2 ps. On outputs the SDC loses the credit for the clock path that the output's register shares with the reference pin, so its output slacks come out 10 to 50 ps below the flow's at SS and 11 to 26 ps below at FF. The loss is greatest on ``pclk``, whose tree the APB registers share almost whole.
 
 In the Liberty models every arc counts from the edge at the tile's clock pin and contains the insertion delay. A parent times them with its clock at the tile's pin, ideal or propagated, and with input and output delays that express the budgets as above. Three kinds of path differ between the models and the netlist. The resets and ``scan_in[0]`` are bounded by ``set_max_delay -ignore_clock_latency``, under which the models' arcs, which contain the insertion delay, come out too loose by about that delay, so these three are timed from the netlist. Paths between ``clk`` and ``pclk`` are bounded by exceptions with ``-to``, which the models leave out, but no port arc crosses the two clocks except that of ``scan_in[0]``. ``scan_out`` and ``scan_en`` have no arcs, because both are constant in mission mode.
 
@@ -339,7 +348,7 @@ Scan
 
 Every flop of the tile is a scan flop, stitched by location into eight chains. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The chains shift while ``scan_en`` is high, with ``clk`` and ``pclk`` both at 100 MHz and in phase. Every port then has 45% of the 10 ns period.
 
-.. list-table:: Scan chains (``lead-route-4``, ``flow/scan_stitch.tcl``)
+.. list-table:: Scan chains (``closure-2``, ``flow/scan_stitch.tcl``)
    :header-rows: 1
 
    * - Chains
@@ -348,33 +357,33 @@ Every flop of the tile is a scan flop, stitched by location into eight chains. C
    * - 0
      - 1,501
      - the 84 ``pclk`` flops first, then a lockup latch (``DLLx1``, open while ``pclk`` is low), then ``clk`` flops
-   * - 1, 2
+   * - 1 to 3
      - 1,501
      - ``clk`` flops
-   * - 3 to 7
+   * - 4 to 7
      - 1,500
      - ``clk`` flops
 
 The kit's scan flop has only an inverted output, so each flop inverts the bit it passes on. A bit shifted through a chain of 1,501 flops leaves inverted, and one shifted through 1,500 leaves as it entered. Each ``scan_out`` is the AND of its chain's last flop and ``scan_en``, through a buffer, so it is low in mission mode. The reset synchronisers are in the chains like any other flop, and need no test control. No chain ends on a synchroniser's first stage.
 
-OpenSTA does not time the shift mode in full. Once ``scan_en`` holds the ``SE`` pin of the kit's integrated clock gates at 1, it disables their unconditional clock arc, and the conditional arcs that remain carry only the falling edge, so no register behind a clock gate receives a rising edge. The flow's timer and sign-off time these registers. A parent that times the shift mode in OpenSTA therefore leaves most of the tile untimed, and must take the shift-mode figures of sign-off instead (run record "Hand-off views and their read-back").
+OpenSTA does not time the shift mode in full. Once ``scan_en`` holds the ``SE`` pin of the kit's integrated clock gates at 1, it disables their unconditional clock arc, and the conditional arcs that remain carry only the falling edge, so no register behind a clock gate receives a rising edge. The flow's timer, the read-back of the views and sign-off time these registers. A parent that times the shift mode in OpenSTA therefore leaves most of the tile untimed (14,178 endpoints in the views of ``lead-route-4``), and must take the shift-mode figures of the flow or of sign-off instead (run record "Hand-off views and their read-back").
 
 Approved cells
 --------------
 
 The flow uses only the cells of the approved list, which ``scripts/celllist/make_list.tcl`` makes from the kit's Liberty and LEF. ``scripts/celllist/report_cells.tcl`` checks a netlist in Verilog or DEF against the list and counts the share of SLVT instances, whose limit is 35%. ``make report-cells-final`` runs it on the routed DEF and ``make check-views-cells`` on the view netlist.
 
-.. list-table:: Cell report of the routed netlist (``lead-route-4``)
+.. list-table:: Cell report of the view netlist (``closure-2``)
    :header-rows: 1
 
    * - Figure
      - Value
    * - logic instances
-     - 109,158, and 13 macros
+     - 108,729, and 13 macros
    * - cells off the approved list
      - 0
    * - SLVT share of logic instances
-     - 21.48%
+     - 22.55% (24,513 instances)
 
 Figures that rest on the SRAM models
 ------------------------------------
@@ -388,11 +397,11 @@ The kit's SRAM models have a typical Liberty view only and no layout. The figure
      - Why it is an estimate
    * - timing of every path that starts or ends at an SRAM pin, at SS and FF, and the port arcs among them
      - both corners use the typical view, with a 10% derate in place of 5%
-   * - SRAM clock-pin arrivals and the insertion delay they are balanced against
+   * - SRAM clock-pin arrivals, the insertion delay they are balanced against, and the arrival that the stand-alone SDC counts from at SS, which is that of ``u_lmem2``'s clock pin
      - the macros' clock pin loads are typical
    * - the SRAMs' share of the power, and the current per rail (see Power)
      - the SRAMs' power is that of their typical view
-   * - static IR drop per rail, worst at ``u_lmem1``
+   * - static IR drop per rail
      - each 256x64 macro is taken to draw 2.0 mW and each 128x64 macro 1.2 mW
    * - DRC and LVS of the layout
      - the SRAM cells are empty in the GDS, so nothing inside them was checked
@@ -400,4 +409,4 @@ The kit's SRAM models have a typical Liberty view only and no layout. The figure
 Checking the views
 ------------------
 
-``make check-views`` reads every view back as a parent would, with OpenROAD and OpenSTA alone. It holds the LEF's pins against the interface document and the floorplan, times each SDC alone with the netlist and the SPEF against the flow's own worst setup and hold, and puts each Liberty model into a parent that holds only the tile, whose port slacks must stay within 25 ps of the netlist's. It fails on both shift-mode SDCs for the reason given under Scan. ``SIGNOFF_REPORT`` names a sign-off report whose port figures are printed beside them. ``make check-views-cases`` breaks each view once and expects each read-back to fail.
+``make check-views`` reads every view back as a parent would, in the flow's own router and timer. It holds the LEF's pins against the interface document and the floorplan, times each SDC alone with the netlist and the SPEF against the flow's own worst setup and hold within 5 ps, and puts each Liberty model into a parent that holds only the tile, whose port slacks must stay within 25 ps of the netlist's. It fails when an SDC leaves an endpoint untimed, other than the first stages of the reset synchronisers, which their bound from the reset pin covers. ``SIGNOFF_REPORT`` names a sign-off report whose port figures are printed beside them. ``make check-views-cases`` breaks each view once and expects each read-back to fail.
