@@ -1,63 +1,91 @@
 Hand-off views and their read-back
 ==================================
 
-The views were built with ``make views`` from the ECO database of ``lead-route-4`` (commit 6d70852, RTL 5b97b88), copied into a build folder of its own, with the view scripts of dfaeece on four cores. Make rebuilt only the views and the GDS, whose script has a newer date in the new work tree than the copied GDS. The new GDS differs from the one that ``signoff-full-3`` read in its date stamps alone. The same views came out byte for byte when written again with the extraction procedure of the current flow. The views were then read back with the scripts of 486286e as run ``views-1``, in OpenROAD and OpenSTA alone.
+The views of run ``closure-2`` (RTL and flow of commit 89f57da, built from a clean folder) were written by ``make views`` from its ECO database as run ``views-2``. ``make check-views`` then read them back in the flow's own router and timer, with the read-back scripts of 6fea86b, and every read-back passed. Commit ff84158 later held the SDC comparison to 5 ps instead of 10 ps, which the figures below meet. ``make check-views-cases`` broke each view once, and each read-back failed as expected.
 
-The SDC that the views had held until then still named the register that the port budgets count from, as ``-reference_pin``, and covered the mission mode only. Each corner's session now also writes both modes in full, drivers included, with that register's late and early arrival written in as numbers. Two things went wrong on the way. Reading the shift constraints into the mode that held the mission ones kept the mission mode's exceptions between ``clk`` and ``pclk``, so each mode is now read into a mode of its own. A first version wrote the mean arrival of all registers in place of the reference register's arrivals, and its worst setup at FF came out 15.8 ps above the flow's, because the worst path there starts at ``scan_in[0]`` and the flow launches it at the reference register's late arrival, about 16 ps after the mean of 237.4 ps. The arrivals are taken under the full constraints, because those without drivers, which the timing models need, put the mean of ``clk`` at SS 30 ps earlier (360.1 against 390.6 ps).
+The views of ``lead-route-4`` (commit 6d70852, RTL 5b97b88) were read back as run ``views-1`` in OpenROAD and OpenSTA. OpenSTA left 14,178 shift-mode endpoints untimed at each corner. Once ``scan_en`` holds the ``SE`` pin of the kit's clock gates at 1, it disables their arc from ``CLK`` to ``GCLK`` that has no condition, and the conditional arcs that remain carry only the falling edge, so no register behind a clock gate receives a rising edge. The read-back therefore failed on both shift-mode SDCs, while a run by hand in the flow's own timer timed every endpoint and gave the flow's figures within 2.0 ps. That was the reason to move the read-back into the flow's tool (6fea86b).
 
-::
+.. list-table:: Read-back before and after the move
+   :header-rows: 1
 
-   views func ss: clk from u_array.g_adder[3].row_scale[14]$_DFFE_PP_/CLK, early 362.4 ps, late 418.7 ps
-   views func ff: clk from u_llr.u_cancel.a_acc_i[7]$_DFFE_PP_/CLK, early 219.6 ps, late 255.2 ps
-   mdet_tile_shift_ff.sdc: setup wns 4748.4 ps, hold wns 10.6 ps
-   setup: 4748.4 ps here, 4743.1 ps in the flow, +5.3 ps
+   * - Figure
+     - ``views-1`` (``lead-route-4``)
+     - ``views-2`` (``closure-2``)
+   * - shift-mode endpoints left untimed, each corner
+     - 14,178
+     - 0
+   * - SDC worst setup and hold against the flow's ECO report
+     - within 2.0 ps (``func``), 5.3 ps (``shift`` setup)
+     - within 2.6 ps
+   * - model port slacks against the netlist's, clocked ports
+     - within 20.1 ps (SS), 9.7 ps (FF)
+     - within 2.9 ps (SS), 3.0 ps (FF)
+   * - ``make check-views``
+     - failed on both shift-mode SDCs
+     - passed
 
-.. list-table:: Views of ``lead-route-4``
+Lines from the views and the read-back::
+
+   views func ss: clk from u_lmem2.u_macro/clk, early 352.5 ps, late 403.8 ps
+   views func ff: clk from u_array.g_row[0].g_col[3].u_pe.n1_x[0]$_DFF_P_/CLK, early 214.2 ps, late 247.5 ps
+   399 signal pins, written to build/mdet_tile/views/readback/lef_pins.txt
+   build/mdet_tile/views/mdet_tile.v: 108742 instances, 13 macros, 0 fill/decap/tap, 108729 logic of which 24513 SLVT (22.55%, limit 35.0%), 0 off the list
+   mdet_tile_func_ff.sdc: setup wns 376.1 ps, hold wns 9.7 ps
+   setup: 376.1 ps here, 378.7 ps in the flow, -2.6 ps
+   bounded by set_max_delay, not comparable: rst_n setup: 1165.9 ps in the netlist, 1510.5 ps in the model
+
+.. list-table:: Views of ``closure-2``
    :header-rows: 1
 
    * - File
      - Bytes
    * - ``eco.gds``
-     - 172,252,920
+     - 172,813,082
    * - ``eco.odb``, ``eco.def``
-     - 330,403,927 and 157,770,523
+     - 333,730,861 and 158,623,263
    * - ``views/mdet_tile.lef``
      - 67,765
    * - ``views/mdet_tile.v``
-     - 13,558,007
+     - 13,502,020
    * - ``views/mdet_tile_ss.lib``, ``_ff.lib``
-     - 1,089,351 and 1,083,914
+     - 1,108,497 and 1,100,407
    * - ``views/mdet_tile_ss.spef``, ``_ff.spef``
-     - 143,121,980 each
+     - 139,727,312 and 139,727,351
    * - ``views/mdet_tile_func_ss.sdc``, ``_func_ff``, ``_shift_ss``, ``_shift_ff``
-     - 127,060, 127,047, 126,967 and 126,954
+     - 127,033, 127,064, 126,940 and 126,971
 
-.. list-table:: Read-back in ``views-1``
+Read-back
+---------
+
+.. list-table:: Read-back in ``views-2``
    :header-rows: 1
 
    * - View, read against
      - Agreed
      - Differed, and why
    * - LEF with the kit's technology LEF, against the interface document and the floorplan
-     - 399 signal pins with the names and directions of the interface document, each on its floorplan side and layer (M4 west, M5 north and south); 31 straps each of ``VDD`` and ``VSS`` on M9; obstructions over the whole outline on M1 to M9
+     - 399 signal pins with the names and directions of the interface document, each on its floorplan side and layer (M4 west, M5 north and south). 31 straps each of ``VDD`` and ``VSS`` on M9. Obstructions over the whole outline on M1 to M9 and none on the pad layer.
      - nothing
    * - Liberty at SS and FF, pins and directions, in a parent that holds only the tile
-     - 399 pins, each with the direction of the interface document
+     - 399 pins, each with the direction of the interface document. The eight ``scan_out`` pins have no timing group, as they are constant in mission mode.
      - nothing
    * - Liberty at SS and FF, port slacks against the view netlist with the same SDC
-     - every clocked port within 20.1 ps at SS and 9.7 ps at FF, most groups within 3 ps
-     - ``rst_n``, ``presetn`` and ``scan_in[0]`` by 197 to 352 ps, because their bound ignores clock latency and the model's arcs contain the insertion delay
-   * - Liberty and netlist, against the port items of ``signoff-full-3``
-     - worst setup at FF, ``scan_in[0]``: 364.3 ps in the netlist, 364.0 ps in sign-off
-     - output setup and hold 34 to 61 ps lower than sign-off's (at SS, ``llr_axis_tlast`` 358.9 against 420.3 ps, ``llr_axis_tdata[25]`` hold 60.9 against 116.0 ps), because the SDC loses the credit for the clock path that an output's register shares with the reference register, and sign-off's reference register is another
-   * - SDC of each mode and corner alone in OpenSTA, against the flow's report of the ECO stage
-     - ``func`` at SS and FF within 2.0 ps, every endpoint timed; ``shift`` worst setup within 5.3 ps
-     - **miss**: in ``shift`` OpenSTA leaves 14,178 endpoints untimed at each corner, because it disables the clock gates' rising clock arc once ``scan_en`` holds their ``SE`` pin at 1; its shift-mode hold (34.0 and 10.6 ps) is therefore the worst of the rest
-   * - mean clock arrival, against the ``clocks`` check and the own clock report
-     - 390.6 and 237.4 ps on ``clk``, 380.0 and 211.6 ps on ``pclk`` at SS and FF, as in the own clock report
-     - sign-off's means are 0.4 to 2.9 ps apart, with the wires that it extracts again
+     - every clocked port within 2.9 ps at SS and 3.0 ps at FF (``h_axis_tready`` setup at both), against a limit of 25 ps
+     - ``rst_n``, ``presetn`` and ``scan_in[0]`` by 186 to 345 ps, because their bound ignores clock latency and the model's arcs contain the insertion delay
+   * - Liberty and netlist, against the port items of ``signoff-full-4``
+     - signoff-full-4: pending
+     - signoff-full-4: pending
+   * - SDC of each mode and corner alone, against the flow's report of the ECO stage
+     - every endpoint timed in both modes, the first stages of the two reset synchronisers through their bound from the reset pin. Worst setup and hold within 0.1 ps of the flow's, except ``func`` setup at FF.
+     - ``func`` setup at FF 2.6 ps below the flow's, which lies between the ECO session and the saved database (see below)
+   * - mean clock arrival, against the own clock report and the ``clocks`` check
+     - 378.2 and 230.9 ps on ``clk``, 357.3 and 199.4 ps on ``pclk`` at SS and FF, in the SDCs' comments and in the own clock report of the same database
+     - signoff-full-4: pending
+   * - clock tree arcs of the models, against the own clock report
+     - rising-edge latency of ``clk`` from 352.0 to 412.5 ps at SS and 215.0 to 254.5 ps at FF, of ``pclk`` from 346.5 to 364.5 ps and 194.3 to 202.7 ps, each range holding the report's least and greatest midway arrival
+     - not compared further, as the models give one early and one late figure for each clock
    * - view netlist against the approved cell list
-     - 0 cells off the list, 21.48% SLVT
+     - 0 cells off the list, 22.55% SLVT (24,513 of 108,729 logic instances)
      - nothing
 
 .. list-table:: Worst setup and hold (ps) of each stand-alone SDC with the view netlist and SPEF
@@ -65,30 +93,79 @@ The SDC that the views had held until then still named the register that the por
 
    * - Mode, corner
      - Flow's report of the ECO stage
-     - OpenSTA
-     - The flow's own timer
+     - The flow's constraints on the saved database
+     - Read-back
    * - ``func``, SS
-     - 10.6, 29.4
-     - 11.7, 29.4
-     - 10.6, 29.4
+     - 19.4, 30.5
+     - 19.4, 30.5
+     - 19.4, 30.5
    * - ``func``, FF
-     - 366.3, 9.2
-     - 364.3, 9.2
-     - 364.3, 9.2
+     - 378.7, 9.7
+     - 375.9, 9.7
+     - 376.1, 9.7
    * - ``shift``, SS
-     - 4556.8, 29.4
-     - 4557.2, 34.0 (14,178 endpoints untimed)
-     - 4556.7, 29.4
+     - 4570.6, 30.5
+     - 4570.5, 30.5
+     - 4570.6, 30.5
    * - ``shift``, FF
-     - 4743.1, 9.2
-     - 4748.4, 10.6 (14,178 endpoints untimed)
-     - 4743.1, 9.2
+     - 4745.7, 9.7
+     - 4745.7, 9.7
+     - 4745.7, 9.7
 
-The last column was run once by hand, in the flow's own timer with the routed database, each SDC and its corner's SPEF. It matches the flow's report within 2.0 ps, so the SDCs carry the flow's constraints. OpenSTA's 4748.4 ps at FF in shift mode is sign-off's 4748.8 ps on the same path, from ``u_apb.cr_wdata[3]`` into the lockup latch, where the flow's timer gives 5.3 ps less. The read-back first compared within 5 ps and failed there by 0.3 ps, so it now allows 10 ps and says why. The view netlist timed in OpenSTA with sign-off's own SS parasitics and the stand-alone SDC gave 19.5 and 28.9 ps, sign-off's ``setup/func/SS`` and ``hold/func/SS``.
+The middle column was run by hand in the flow's timer, on ``eco.odb`` read into a new session with the flow's own constraints and its extraction. There the worst ``func`` setup at FF is 375.9 ps, on the path from ``scan_in[0]`` to the scan input of ``u_apb.apb_prdata[15]``, which the read-back gives as 376.1 ps. The 2.6 ps that the read-back reports therefore lie between the ECO session's own timing of the design it has just routed and a new session on the saved database, which the views and sign-off read, and not in the SDC. Their cause in the ECO session was not traced.
 
-The shift-mode hold of OpenSTA first looked close enough (+4.6 ps at SS), until the scan input of ``u_recip.r6_high[0]``, where sign-off finds the worst hold of the shift mode at FF, turned out to have no timed path at all. OpenSTA times 5,802 setup endpoints in shift mode against 25,242 in mission mode. ``report_edges`` on ``u_recip.u_gate.u_cell`` (``ICGx8DC_ASAP7_75t_L``) shows the arc without a condition from ``CLK`` to ``GCLK`` disabled by the constant on ``SE``, while the arcs with the condition ``ENA+(!ENA*SE)``, which is then true, carry only the fall. The project's own ``constraints/shift.sdc`` gives the same 14,180 unconstrained endpoints in OpenSTA, so the stand-alone SDC is not the cause. The read-back now fails when an endpoint is left untimed, and it fails on both shift-mode SDCs. That stays a listed miss until the parent's timer or the kit's clock-gate view is settled.
+Port slacks against the flow's constraints
+------------------------------------------
 
-Each read-back was seen to fail on a broken copy of its view (``make check-views-cases``)::
+The read-back compares only the worst slack of each scene, which lies on a port path only for ``func`` at FF (``scan_in[0]``) and ``shift`` at SS (``apb_paddr[6]``). The port slacks of the stand-alone SDC were therefore also compared by hand, port by port, with those of the flow's own constraints on the saved database.
+
+.. list-table:: Port slack of the stand-alone SDC less that of the flow's constraints (ps), ``func``
+   :header-rows: 1
+
+   * - Ports
+     - Setup at SS
+     - Hold at SS
+     - Setup at FF
+     - Hold at FF
+   * - ``clk`` inputs, ``scan_in[0]`` included
+     - +8.1
+     - -1.9
+     - +0.2
+     - -0.1
+   * - ``apb_*`` inputs
+     - +0.1
+     - -0.1
+     - +0.2
+     - -0.2
+   * - ``llr_axis_*`` outputs, ``y_axis_tready``
+     - -19.8
+     - -9.8
+     - -10.9
+     - -10.6
+   * - ``h_axis_tready``
+     - -40.4
+     - -30.4
+     - -23.2
+     - -22.9
+   * - ``apb_*`` outputs
+     - -45.2 to -50.2
+     - -45.0 to -49.9
+     - -23.2 to -26.1
+     - -22.9 to -25.7
+   * - ``rst_n``, ``presetn``
+     - 0.0
+     - no hold check
+     - 0.0
+     - no hold check
+
+Two causes account for the table. The port delays count from the clock pin nearest the mean arrival, which sign-off's constraint helper chooses when the constraints are read. The view session reads them after extraction at one corner and took ``u_lmem2.u_macro/clk`` at SS, whose arrival (352.5 ps early, 403.8 ps late) lies on the register mean of 378.2 ps. The flow's stages read them before extraction, in a session of both corners, and on the saved database that took ``u_array.g_row[0].g_col[2].u_pe.a_m[0]$_DFFE_PP_/CLK`` (354.4 ps early, 411.9 ps late at SS), whose midway arrival lies 4.9 ps after the mean. At SS that gives the ``clk`` inputs 8.1 ps more setup slack and 1.9 ps less hold slack, and the ``clk`` outputs 1.9 ps less setup slack and 8.1 ps more hold slack, before the loss below. At FF the two pins lie within 0.2 ps of each other. On outputs the SDC also loses the credit for the clock path that the output's register shares with the reference pin. On ``pclk``, whose registers share almost the whole tree, that credit is about the spread between the pin's early and late arrival (50.1 ps at SS, 25.9 ps at FF).
+
+The SDCs pass the read-back in spite of the 8.1 ps, because no ``clk`` port holds the worst slack of a scene at SS. The SDC's reference is the nearer of the two to the mean that the budgets count from.
+
+Failure cases
+-------------
+
+Each read-back was seen to fail on a broken copy of its view (``make check-views-cases`` on ``closure-2``)::
 
    ok   check-views-cases: failed as expected (apb_paddr[0]: on M6)
    ok   check-views-cases: failed as expected (sources a file)
@@ -96,4 +173,7 @@ Each read-back was seen to fail on a broken copy of its view (``make check-views
    ok   check-views-cases: failed as expected (h_axis_tlast: output in the model)
    ok   check-views-cases: failed as expected (FAIL h_axis_tdata[5] setup)
 
-``make check-views`` therefore ends in a failure, on the two shift-mode SDCs alone. What was not checked: the LEF was read by OpenROAD only, and no parent was placed or routed against it. The GDS was not run through DRC or LVS again, as it differs from sign-off's only in its date stamps. The Liberty models cover the mission mode only, and their clock tree arcs were printed but not compared with the own clock report. The SRAMs stay empty cells in the GDS and typical-only in timing.
+Not checked
+-----------
+
+The LEF was read by the flow's router only, and no parent was placed or routed against it. The GDS of ``closure-2`` has not been through DRC or LVS, and sign-off's port figures, its clock means and the IR drop of this database wait for run ``signoff-full-4``. The Liberty models cover the mission mode only. The port comparison with the flow's constraints and the timing of the saved database were run by hand and are not part of ``make check-views``, so a gap between the flow's reference pin and the SDC's would not fail it. The SRAMs stay empty cells in the GDS and typical-only in timing.
