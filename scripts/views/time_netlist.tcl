@@ -2,8 +2,8 @@ source scripts/views/ports.tcl
 
 set top $::env(DESIGN_TOP)
 set sdc $::env(VIEW_SDC)
-# The stand-alone SDC writes the reference register's arrivals as numbers, which moved the worst
-# slack by up to 2.6 ps against the flow's own constraints (closure-2, FF setup).
+# The flow's figure comes from the ECO session, and a new session on the saved database reads up
+# to 2.6 ps off it (closure-2, FF setup: 378.7 against 375.9 ps), with or without this SDC.
 set tolerance 5.0
 set failures 0
 
