@@ -21,7 +21,7 @@ export SHIFT_SDC = constraints/shift.sdc
 
 BACK_END_INPUTS = flow/back_end.tcl $(SHIFT_SDC) $(LAYOUT_INPUTS) $(FAST_CELL_LIBS)
 
-.PHONY: cts route final gds eco views signoff-inputs final-picture
+.PHONY: cts route final gds eco views signoff-inputs final-picture final-picture-small
 .PHONY: check-back-end check-clocks check-hold-buffers check-utilization check-back-end-cases
 
 # stage, script, input database, settings that are not files, further input files
@@ -70,6 +70,11 @@ $(BUILD)/$(DESIGN)_final.png: $(LAST).def flow/picture.tcl
 	@PICTURE_DEF=$(LAST).def PICTURE=$@ $(TIMEOUT) $(DRAW) flow/picture.tcl \
 	    > $(BUILD)/logs/final_picture.log 2>&1 || { tail -20 $(BUILD)/logs/final_picture.log; exit 1; }
 final-picture: $(BUILD)/$(DESIGN)_final.png
+
+# the small copy that the README shows, runs/mdet_tile_routed_small.png
+$(BUILD)/$(DESIGN)_final_small.png: $(BUILD)/$(DESIGN)_final.png
+	convert $< -resize 800x -colors 256 $@
+final-picture-small: $(BUILD)/$(DESIGN)_final_small.png
 
 # what the sign-off configuration's [files] name
 signoff-inputs: $(BUILD)/synth.v $(LAST).def $(LAST).gds
