@@ -381,4 +381,4 @@ All registers are 32 bits. Unlisted bits read as 0 and ignore writes. An access 
      - 0x0
      - bits 63:32 captured by the last read of ``CMEM_RDATA_LO``; a read increments ``CMEM_ADDR`` modulo 128
 
-The configuration memory has no reset. Software loads it before setting ``CTRL.RUN``, either with the image of the specification or with programs of its own in the word format of the specification, and points ``PROG`` at their entry words. Any program may be written. The specification's section "Program execution" states what the sequencer does with it, and that a block gives its one packet only when its program runs one EQUALIZE word, with four passes in ordered MMSE-SIC and one in the linear modes, followed by two END words. ``PIVOT_CYCLES`` counts from the cycle that the pivot leaves its element to the cycle that every element holds its updated value, both included.
+The configuration memory has no reset. Software loads it before setting ``CTRL.RUN``, either with the image of the specification or with programs of its own in the word format of the specification, and points ``PROG`` at their entry words. Any program may be written. The specification's section "Program execution" states what the sequencer does with it, and that a block gives its one packet only when its program runs one EQUALIZE word, with four passes in ordered MMSE-SIC and one in the linear modes. ``PIVOT_CYCLES`` counts from the cycle that the pivot leaves its element to the cycle that every element holds its updated value, both included.

@@ -468,7 +468,7 @@ Program execution
 
 A block runs the program of its mode from the entry word that ``PROG`` held when the block started. Words run in address order, and word 0 follows word 127. JUMP, a NEXT that loops and a STORED that applies continue at their target instead. A word takes effect only when the program reaches it. The sequencer reads the next word in advance, so the word after a jump is read but has no effect. The block ends at its END word. A program that never reaches END holds the sequencer, and with it the configuration memory and every later block, until a core reset.
 
-The sequencer does not keep to this order after EQUALIZE. It skips the word that follows the EQUALIZE and runs the word after that one twice before it goes on. Every EQUALIZE must therefore be followed by two END words, as in the image.
+After EQUALIZE the program goes on in the same way with the next word, once the block's vectors have been streamed.
 
 The stage state is the stage counter (0 to 3), the loop count (0 to 15), the set of remaining streams and the stream chosen at each stage. Only three words change it:
 
@@ -486,7 +486,7 @@ The stage state is the stage counter (0 to 3), the loop count (0 to 15), the set
 
 SELECT, a stage-row FILTER, a stage-indexed PIVOT and BCOEF read the stage state, and so does EQUALIZE, which hands the chosen streams of an ordered MMSE-SIC block to the LLR unit as its order. A stage-indexed PIVOT is skipped when the stage equals the loop count minus one, taken modulo 4. A loop count of 1 to 4 therefore runs the loop body that many times and skips the last downdate, while a count above 4 makes NEXT loop for ever. The stage state has no reset and is kept from block to block, through a core reset too. A word that reads it before the first LOOP of its block sees what an earlier block left, which is undefined after power-up.
 
-Each EQUALIZE word that runs pulses ``blk_start`` once. A block therefore gives exactly one packet only if its program runs one EQUALIZE, with four passes in ordered MMSE-SIC and one pass in the linear modes, followed by two END words. The LLR stream is not specified for a program that breaks this rule.
+Each EQUALIZE word that runs pulses ``blk_start`` once. A block therefore gives exactly one packet only if its program runs one EQUALIZE, with four passes in ordered MMSE-SIC and one pass in the linear modes. The LLR stream is not specified for a program that breaks this rule.
 
 The tables above define the work of each data word (GRAM, PIVOT, FILTER, SELECT, BCOEF, EQUALIZE, WRITEBACK and a STORED that applies) in the order of the standard programs. Two programs that run the same data words in the same order, each reading the same stage state, give the same packet, because END, LOOP, NEXT, JUMP, a STORED that does not apply and codes 12 to 15 change nothing but the path through the memory and the stage state. The reference model computes a block's packet only for a program that runs the data words of the standard program of its mode and filter state in this way (``model/program.py``), and refuses any other. A program that runs data words in another order applies each word to what the words before it left in the array, and its result is not specified further.
 

@@ -9,11 +9,6 @@ traces are equal give the same packet, because the control words (END,
 LOOP, NEXT, JUMP, a STORED that falls through, codes 12 to 15) act on
 nothing but the walk and the stage state.
 
-The sequencer does not keep to the address order after EQUALIZE: it skips
-the word after it and runs the next one twice. trace() therefore refuses
-an EQUALIZE that is not followed by two END words, where the two orders
-meet.
-
 standard_trace(mode, stored) is the trace of the specification's image.
 The tile model detects a block only when the trace of its program equals
 the standard one for its mode and filter state, and raises
@@ -95,8 +90,6 @@ def trace(image, entry, stored):
             known(*chosen[:3])
             data.append(("bcoef", tuple(chosen[:3])))
         elif op == EQUALIZE:
-            if any(fields(image[(pc + n) % WORDS])["op"] != END for n in (1, 2)):
-                raise ProgramError(f"EQUALIZE at word {pc} is not followed by two END words")
             data.append(("equalize", word["passes"], tuple(chosen)))
         elif op == WRITEBACK:
             data.append(("writeback",))
