@@ -1278,7 +1278,8 @@ module mdet_tile_tb;
     finish_phase(1);
   endtask
 
-  // blocks through programs of other shapes, then through the standard programs after PROG is written back
+  // blocks through programs of other shapes, then with words after EQUALIZE that must not run, then through the
+  // standard programs after PROG is written back
   task automatic test_programs();
     start_tile();
     backpressure = 1;

@@ -42,8 +42,10 @@ ORDER_QUEUED = 11
 # matrix and block beats taken before the core reset that cuts them
 CUT_BEATS = (2, 10)
 
-# entry words of the programs run's own MRC, linear MMSE and ordered MMSE-SIC programs
+# entry words of the programs run's own MRC, linear MMSE and ordered MMSE-SIC programs, the second set with
+# words after EQUALIZE that must not run
 PROGRAM_ENTRIES = (126, 48, 64)
+EQUALIZE_ENTRIES = (84, 94, 106)
 
 
 def pam(bits):
@@ -708,7 +710,12 @@ def program_image():
     """The standard image with programs of other shapes that run the same data words. The MRC program starts
     with an unused code and a LOOP and runs on past word 127 into the standard one at word 0. The linear MMSE
     program is split by jumps, each followed by an END that must not run. The ordered MMSE-SIC program loops
-    back through a JUMP that is followed by a LOOP of another count, which must not run either."""
+    back through a JUMP that is followed by a LOOP of another count, which must not run either.
+
+    The second set keeps the standard data words and puts words that must not run after EQUALIZE. The MRC
+    program has a single END after EQUALIZE and then another EQUALIZE. The linear MMSE program follows its
+    EQUALIZE with a JUMP to that END, which passes over an EQUALIZE of its own, and the ordered MMSE-SIC program
+    has another EQUALIZE after its END."""
     word = gen_cmem.word
     image = gen_cmem.assemble()
     mrc, mmse, sic = PROGRAM_ENTRIES
@@ -729,23 +736,42 @@ def program_image():
              word("next", target=back_at), word("bcoef"), word("equalize", passes=4), word("end"), word("end")]
     image[sic:sic + len(body)] = body
     image[back_at:back_at + 2] = [word("jump", target=loop_at), word("loop", count=2)]
+
+    mrc, mmse, sic = EQUALIZE_ENTRIES
+    mrc_end = mrc + 7
+    body = gen_cmem.mrc(mrc)
+    image[mrc:mrc + len(body)] = body
+    image[mrc_end + 1:mrc_end + 3] = [word("equalize", passes=1), word("end")]
+
+    body = gen_cmem.mmse(mmse)
+    body[-1] = word("jump", target=mrc_end)
+    body += [word("equalize", passes=1), word("end")]
+    image[mmse:mmse + len(body)] = body
+
+    # an unused code between BCOEF and EQUALIZE, so that the word after EQUALIZE has been read when it ends
+    body = gen_cmem.sic(sic)
+    body[-2:] = [13, word("equalize", passes=4), word("end"), word("equalize", passes=4), word("end")]
+    image[sic:sic + len(body)] = body
     return image
 
 
 def programs(case):
-    """Blocks of every mode through programs of other shapes, then the standard programs again after PROG is
-    written back to its reset value."""
+    """Blocks of every mode through programs of other shapes, then through programs with words after EQUALIZE
+    that must not run, then through the standard programs again after PROG is written back to its reset
+    value."""
     gain = 0.1
     case.load_cmem(program_image())
     indices = distinct_indices(case, 6)
     channels = {index: Channel(case.rng, gain) for index in indices}
-    entries = [PROGRAM_ENTRIES, (gen_cmem.ENTRIES["MRC"], gen_cmem.ENTRIES["MMSE"], gen_cmem.ENTRIES["SIC"])]
-    for phase, (offset_db, shift) in enumerate([(0.0, 3), (3.0, 4)]):
+    entries = [PROGRAM_ENTRIES, EQUALIZE_ENTRIES,
+               (gen_cmem.ENTRIES["MRC"], gen_cmem.ENTRIES["MMSE"], gen_cmem.ENTRIES["SIC"])]
+    renewed = [indices, indices[1:4], indices[:3]]
+    for phase, (offset_db, shift) in enumerate([(0.0, 3), (-2.0, 2), (3.0, 4)]):
         case.configure(noise_for(gain, QAM64, offset_db), shift)
         prog = sum(entry << (8 * mode) for mode, entry in enumerate(entries[phase]))
         case.params[PAR_SPECIAL + phase] = prog
         case.reference.write("PROG", prog)
-        for index in indices if phase == 0 else indices[:3]:
+        for index in renewed[phase]:
             channels[index] = Channel(case.rng, gain)
             case.matrix(index, channels[index])
         for number in range(9):
