@@ -22,25 +22,49 @@ The mutant's command of run ``bench/so-mut`` (``mutants/runs/104.log.cmd``) fail
    programs: done at cycle 49095 with 0 errors so far
    BENCH PASS
 
-Writing the test also showed that the sequencer does not keep to the address order after EQUALIZE. It skips the word that follows an EQUALIZE and runs the word after it twice, which the standard image hides with two END words after each EQUALIZE. A linear MMSE program whose EQUALIZE was followed by one END and then by another program failed an assertion of the LLR unit (``sym_valid`` with no block held), and an MRC program with EQUALIZE, END, EQUALIZE, END, END gave three packets for one block. The specification now requires two END words after every EQUALIZE, and the model refuses a program without them. The RTL was left as it is, and the rule binds software's programs for as long as it is.
+Writing the test also showed that the sequencer did not keep to the address order after EQUALIZE. It skipped the word that follows an EQUALIZE and ran the word after it twice, which the standard image hides with two END words after each EQUALIZE. A linear MMSE program whose EQUALIZE was followed by one END and then by another program failed an assertion of the LLR unit (``sym_valid`` with no block held), and an MRC program with EQUALIZE, END, EQUALIZE, END, END gave three packets for one block. At the end of EQUALIZE the sequencer has already taken the next word from the prefetch, and after streaming it replaced that word with the one fetched behind it. The sequencer of 89f57da keeps the taken word and runs it after streaming. The specification now runs the words after EQUALIZE in address order like all others, and the model takes a program with a single END or a control word after EQUALIZE.
 
-.. list-table:: Runs ``so-mut`` and ``bench/so-mut``, RTL 5b97b88, bench of d813c80 and 4290aa7
+Words after EQUALIZE
+--------------------
+
+A middle phase of the ``programs`` test runs programs with the standard data words and with words after EQUALIZE that must not run. The MRC program has one END after EQUALIZE and then another EQUALIZE. The linear MMSE program follows EQUALIZE with a JUMP to that END, over an EQUALIZE of its own, and runs from a matrix and from a stored filter. The ordered MMSE-SIC program has an EQUALIZE after its END. Its EQUALIZE follows BCOEF in the standard program and starts before the next word has been read, which hides the fault, so an unused code is placed between the two. The model expects one packet a block, and the phase's ``BLOCKS_DONE`` and ``ERR`` are read as in every phase.
+
+The ``registers`` run, built with the RTL of 70647a9 and the bench and cases of adb7ec8, fails at the phase's second packet, an extra packet of the MRC block, and then stops on the LLR unit's assertion. Built with the RTL of 89f57da it passes:
+
+.. code-block:: text
+
+   bench +verilator+seed+1 +test=registers +period_ns=1.25
+
+   ERROR programs, cycle 45326 (56657.500 ns): packet 10 beat 0: data e2fd7f4a10d9347f tlast 0, expected f901ff02fd00f405 tlast 0; ...
+   [58097.000 ns] %Error: mdet_llr.sv:287: Assertion failed in mdet_tile_tb.dut.u_llr: 'assert' failed.
+
+   programs: done at cycle 53783 with 0 errors so far
+   BENCH PASS
+
+Cases with the blocks of one program alone (MRC, linear MMSE from a matrix, linear MMSE from a stored filter, ordered MMSE-SIC) each failed on the RTL of 70647a9 and passed on that of 89f57da. Without the unused code, the ordered MMSE-SIC case passed on both.
+
+The new flag, ``word_held``, only saves a fetch. With the flag held at 0 the sequencer fetches the word after EQUALIZE again and runs the same words in the same order, three cycles later. A bench built that way passed the ``workload`` and ``registers`` runs, and gave a linear MMSE block period of 258 cycles, above the goal of 256, so only the period shows this change. No mutant of the flag was drawn.
+
+.. list-table:: Mutation runs
    :header-rows: 1
 
    * - Draw
      - ``so-mut``
      - ``bench/so-mut``
+     - ``bench/so-mut2``
      - Needed
    * - all modules
+     - 24 of 30
      - 24 of 30
      - 24 of 30
      - 26
    * - control logic
      - 18 of 20
      - 19 of 20
+     - 19 of 20
      - 14
 
-The draw was seed 0, with no kept modules or exclusions, and gave the same 50 mutants. The bench's eleven runs took 4.1 s together in run ``bench/so-bench`` (design, bench and coverage), with 98.2% of lines and 96.7% of branches covered. The check over all modules still fails.
+``so-mut`` ran on the RTL of 5b97b88 with the bench of d813c80, ``bench/so-mut`` on the same RTL with the first ``programs`` test, and ``bench/so-mut2`` on the RTL of 89f57da with the phase above. The draw was seed 0, with no kept modules or exclusions, and gave the same 50 mutants each time, with the lines in ``rtl/mdet_seq.sv`` moved by up to three. The survivors are the same seven, and mutant 104 is still caught by the ``registers`` run (13 errors). The bench's eleven runs took 3.7 s together in run ``bench/so-bench2`` (design, bench and coverage, RTL of 89f57da), with 98.3% of lines and 96.8% of branches covered. The check over all modules still fails.
 
 Survivors
 ---------
