@@ -3,7 +3,7 @@ Integration notes
 
 The tile ``mdet_tile`` is one flat hard block with its own clock trees, power grid and thirteen SRAM macros. The modem places four copies in a row in the strip between the channel estimator to the north and the LDPC decoder to the south. Each copy takes its matrices and vectors on the north edge, returns LLRs on the south edge, and is configured over APB on the west edge. Port behaviour is defined in the interface document, and the floorplan and power grid in the specification's sections of those names.
 
-Every figure below sits in a table that names the run it comes from. The database is that of run ``closure-2`` (RTL and flow of commit 89f57da), and the sign-off figures are those of run ``signoff-full-4`` on it. The read-back figures come from run ``views-2``, which read the views of the same database and is recorded in the run record "Hand-off views and their read-back". A later closure build replaces the tables row by row.
+Every figure below sits in a table that names the run it comes from. The database is that of run ``closure-2`` (RTL and flow of commit 89f57da), and the sign-off figures are those of run ``signoff-full-4`` on it. The read-back figures come from run ``views-2``, which read the views of the same database and is recorded in the run record "Hand-off views and their read-back". A later build replaces the tables row by row.
 
 Views
 -----
@@ -149,11 +149,11 @@ The limit is 2% of the supply per rail, 12.6 mV at SS (0.63 V), from the parent'
      - Tile, feed points to cells
      - Left for the parent's grid
    * - ``VDD``
-     - signoff-full-4: pending
-     - signoff-full-4: pending
+     - 1.22% (7.72 mV), at ``u_lmem1``
+     - 0.78% (4.88 mV)
    * - ``VSS``
-     - signoff-full-4: pending
-     - signoff-full-4: pending
+     - 1.39% (8.75 mV), at a clock buffer on the north edge by ``u_ymem0``
+     - 0.61% (3.85 mV)
 
 .. list-table:: Power at SS on the sign-off workload (``signoff-full-4``)
    :header-rows: 1
@@ -161,9 +161,9 @@ The limit is 2% of the supply per rail, 12.6 mV at SS (0.63 V), from the parent'
    * - Figure
      - Value
    * - tile
-     - signoff-full-4: pending
+     - 62.2 mW
    * - of which the SRAMs
-     - signoff-full-4: pending
+     - 52.5 mW
 
 Clocks
 ------
@@ -182,22 +182,22 @@ Clocks
      - 360.5
      - 378.2
      - 400.1
-     - signoff-full-4: pending
+     - 383.1
    * - ``clk``, FF
      - 218.4
      - 230.9
      - 246.2
-     - signoff-full-4: pending
+     - 235.9
    * - ``pclk``, SS
      - 356.9
      - 357.3
      - 357.5
-     - signoff-full-4: pending
+     - 355.1
    * - ``pclk``, FF
      - 199.0
      - 199.4
      - 199.7
-     - signoff-full-4: pending
+     - 198.3
 
 The least, mean and greatest delays are from the own clock report (``scripts/clock_report.tcl``, which ``make check-clocks`` runs) on the ECO database of ``closure-2``, and the last column from the ``clocks`` check of ``signoff-full-4``, which extracts the wires again. The Liberty models carry the insertion delay as clock tree arcs on ``clk`` and ``pclk``, so a parent's timer that includes a block's internal latency sees it there.
 

@@ -73,14 +73,14 @@ Read-back
      - every clocked port within 2.9 ps at SS and 3.0 ps at FF (``h_axis_tready`` setup at both), against a limit of 25 ps
      - ``rst_n``, ``presetn`` and ``scan_in[0]`` by 186 to 345 ps, because their bound ignores clock latency and the model's arcs contain the insertion delay
    * - Liberty and netlist, against the port items of ``signoff-full-4``
-     - signoff-full-4: pending
-     - signoff-full-4: pending
+     - register-to-register setup and hold equal sign-off's (+26.8 and +30.1 ps at SS, +9.5 ps hold at FF); FF setup at ``scan_in[0]`` 376.1 ps in the netlist against 372.6 ps in sign-off
+     - output setup and hold 35 to 61 ps below sign-off's in the netlist and the model (``llr_axis_tlast`` setup 379.4 and 376.8 against 437.3 ps at SS, ``llr_axis_tdata[29]`` hold 63.6 and 65.2 against 114.0 ps), because the SDC loses the credit for the clock path that the output's register shares with the reference pin (see below); the model's ``scan_in[0]`` bound ignores clock latency, as above
    * - SDC of each mode and corner alone, against the flow's report of the ECO stage
      - every endpoint timed in both modes, the first stages of the two reset synchronisers through their bound from the reset pin. Worst setup and hold within 0.1 ps of the flow's, except ``func`` setup at FF.
      - ``func`` setup at FF 2.6 ps below the flow's, which lies between the ECO session and the saved database (see below)
    * - mean clock arrival, against the own clock report and the ``clocks`` check
      - 378.2 and 230.9 ps on ``clk``, 357.3 and 199.4 ps on ``pclk`` at SS and FF, in the SDCs' comments and in the own clock report of the same database
-     - signoff-full-4: pending
+     - the ``clocks`` check of ``signoff-full-4`` reads 383.1 and 235.9 ps on ``clk`` and 355.1 and 198.3 ps on ``pclk``, 2.2 to 5.0 ps from the own report, because sign-off extracts the wires again and takes its own mean over the clock pins
    * - clock tree arcs of the models, against the own clock report
      - rising-edge latency of ``clk`` from 352.0 to 412.5 ps at SS and 215.0 to 254.5 ps at FF, of ``pclk`` from 346.5 to 364.5 ps and 194.3 to 202.7 ps, each range holding the report's least and greatest midway arrival
      - not compared further, as the models give one early and one late figure for each clock
@@ -176,4 +176,4 @@ Each read-back was seen to fail on a broken copy of its view (``make check-views
 Not checked
 -----------
 
-The LEF was read by the flow's router only, and no parent was placed or routed against it. The GDS of ``closure-2`` has not been through DRC or LVS, and sign-off's port figures, its clock means and the IR drop of this database wait for run ``signoff-full-4``. The Liberty models cover the mission mode only. The port comparison with the flow's constraints and the timing of the saved database were run by hand and are not part of ``make check-views``, so a gap between the flow's reference pin and the SDC's would not fail it. The SRAMs stay empty cells in the GDS and typical-only in timing.
+The LEF was read by the flow's router only, and no parent was placed or routed against it. The GDS of ``closure-2`` passed the DRC draws and LVS of run ``signoff-full-4`` and the DRC draws of ``drc-s1`` to ``drc-s4`` (run record "Closure sign-off"), whose figures are those of this database. The Liberty models cover the mission mode only. The port comparison with the flow's constraints and the timing of the saved database were run by hand and are not part of ``make check-views``, so a gap between the flow's reference pin and the SDC's would not fail it. The SRAMs stay empty cells in the GDS and typical-only in timing.

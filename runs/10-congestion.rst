@@ -15,8 +15,9 @@ The congestion report names the nets of every overflowed edge and its box. Binne
 Fixes
 -----
 
-- The pins are placed again after a first global placement that ignores them, and the cells are then placed again with the pins fixed (``flow/global_place.tcl``). The matrix stream's pins now stand over their registers, from x = 36 to 140 um, and the strip above ``u_hmem5`` no longer overflows.
+- The pins are placed again after a first global placement that ignores them, and the cells are then placed again with the pins fixed (``flow/global_place.tcl``). The matrix stream's pins now stand over their registers (x = 36 to 140 um in run ``pins1``), and the strip above ``u_hmem5`` no longer overflows.
 - ``u_hmem5`` turns MY and faces a fourth channel at the array's edge (``flow/macro_place.tcl``), so its read and write words no longer pass under the row. The four channels are 9.5 um wide instead of three of 12.7 um. The other memories keep their pairs.
+
 Three further changes were tried and dropped. The core's M5 straps every 10.8 um instead of 5.4 um (run ``strap1``) halved the columns of via stacks and lowered the overflow to 817 tracks at the first route, but the sign-off command's ``ir`` check on that layout (run ``so-ir-strap1``) read 1.60% on VDD and 1.90% on VSS, against 1.22% and 1.29% with the straps every 5.4 um, both at a clock buffer at the north edge beside ``u_ymem0``, where the rails then carry the drop. That leaves too little of the 2% limit to the level above, so the pitch stays at 5.4 um. A soft placement blockage 4 um high under the whole SRAM row (run ``strip1``) left the overflow where it was (1,134 tracks at the first route against 989 without it). Running the router's rounds to its limit of 50 (``-congestion_iterations 50``) changed nothing, because the router ends its rounds once every overflowed edge still has free tracks, after ten to twelve rounds in these runs.
 
 Results

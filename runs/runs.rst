@@ -166,3 +166,93 @@ Each row is a run that reached a stage and decided something. Setup figures are 
      - \-
      - \-
      - 08-full-signoff.rst (both runs fail before the fixes of 5b97b88)
+   * - ``so-mut-pat``
+     - 6d70852 RTL, bench d813c80, ``patience = 8``
+     - sign-off ``mutants`` check alone
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 04-mutants.rst (same draw and survivors; the analysis of unused differences again skipped as "the design is too large")
+   * - ``pins1``, ``pins2``
+     - 6d70852 synthesis, pins from a first placement (``pins2`` also repairs once a stage)
+     - global route (``pins1``), ECO stage (``pins2``)
+     - +21.2 (``pins1``, repair stage), +15.4 (``pins2``)
+     - 0
+     - +6.9 FF (``pins1``, repair stage), +10.2 FF (``pins2``)
+     - 1,269 and 2,170 tracks
+     - 0 router (``pins2``)
+     - \-
+     - 10-congestion.rst
+   * - ``mac1``, ``closure-1``
+     - 6d70852 synthesis, flow of bd64715 (``closure-1`` a clean build of it)
+     - ECO stage and GDS
+     - +12.5
+     - 0
+     - +9.3 FF
+     - 989 tracks
+     - 0 router
+     - \-
+     - 10-congestion.rst
+   * - ``strip1``, ``strap1``
+     - as ``mac1``, with a soft blockage under the SRAM row, or core M5 straps every 10.8 um
+     - global route (``strip1``), ECO stage and ``ir`` check (``strap1``, run ``so-ir-strap1``)
+     - +19.1 (``strap1``)
+     - 0
+     - +10.0 FF (``strap1``)
+     - 1,134 and 817 tracks
+     - IR 1.60% VDD, 1.90% VSS (``strap1``, dropped)
+     - \-
+     - 10-congestion.rst
+   * - ``drc-s1`` to ``drc-s4``, on ``closure-1`` and again on ``closure-2``
+     - bd64715 and 89f57da
+     - sign-off ``drc`` check, seeds 1 to 4
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 markers outside the stock list in 4 x 88 windows, each time
+     - \-
+     - 11-closure-signoff.rst
+   * - ``so-eqfix-bench``
+     - 89f57da (word after EQUALIZE)
+     - sign-off design, bench and coverage checks
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 11-closure-signoff.rst
+   * - ``closure-2``
+     - 89f57da, clean build
+     - ECO stage, GDS and views
+     - +19.4
+     - 0
+     - +9.7 FF
+     - 658 tracks
+     - 0 router
+     - 14,452
+     - 10-congestion.rst, 09-views.rst
+   * - ``views-1``, ``views-2``
+     - 6d70852 (``lead-route-4``), 89f57da (``closure-2``)
+     - hand-off views and their read-back
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 09-views.rst
+   * - ``signoff-full-4``
+     - 89f57da layout (``closure-2``), bench of 538cea3
+     - sign-off, every check
+     - +26.8
+     - 0
+     - +9.5 FF
+     - \-
+     - 0 outside the stock list (88 windows); LVS passes
+     - 14,452
+     - 11-closure-signoff.rst

@@ -1,16 +1,16 @@
 name,figure,value
 mdet_tile,bench_mmse_block_cycles,255
 mdet_tile,bench_pivot_cycles,17
-mdet_tile,cell_area_um2,14466.5
+mdet_tile,cell_area_um2,14452.2
 mdet_tile,core_area_um2,39521.8
 mdet_tile,die_area_um2,40600.3
 mdet_tile,excepted_endpoints,444
 mdet_tile,exceptions,12
-mdet_tile,hold_slack_ns,0.009162
+mdet_tile,hold_slack_ns,0.009539
 mdet_tile,max_delays_ns,11.25
 mdet_tile,period_ns,1.25
-mdet_tile,power_mw,62.1295
-mdet_tile,setup_slack_ns,0.019452
-mdet_tile,synth_cells,90990
-mdet_tile,timed_endpoints,50130
-mdet_tile,wire_length_um,838210
+mdet_tile,power_mw,62.2273
+mdet_tile,setup_slack_ns,0.026837
+mdet_tile,synth_cells,91414
+mdet_tile,timed_endpoints,50134
+mdet_tile,wire_length_um,812984
