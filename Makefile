@@ -68,7 +68,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.hash | $(BUILD)/logs
 synth: $(BUILD)/synth.v
 
 # layout stages, each from the database of the one before
-LAYOUT_INPUTS = flow/load.tcl flow/settings.tcl flow/pin_constraints.tcl flow/gates.tcl flow/scan_trace.tcl constraints/func.sdc $(CELLLIST)/dont_use.txt
+LAYOUT_INPUTS = flow/load.tcl flow/settings.tcl flow/bands.tcl flow/pin_constraints.tcl flow/gates.tcl flow/scan_trace.tcl constraints/func.sdc $(CELLLIST)/dont_use.txt
 
 # stage, script, input (database or netlist), settings that are not files
 define layout_stage
