@@ -206,7 +206,7 @@ Writing the programs test showed that the sequencer skipped the word after an EQ
 Flow changes since ``lead-route-4``
 -----------------------------------
 
-Extraction, ``write_spef`` and ``read_spef`` now stand in one procedure, ``extract_routed``, used by the ECO, final and view stages and the clock report. The design repair with the case analysis lifted is the stage's only ``repair_design``: the second call that followed it in ``pins1`` resized and inserted nothing, and on the same placement the repair stage gave 22,402 against 22,315 um2 (+0.4%), +21.1 against +21.2 ps SS setup and +6.3 against +6.9 ps FF hold, and 3,507 against 3,504 hold buffers (runs ``pins2`` and ``pins1``). These small differences come from the timing repair taking another course from an unchanged start, and they are listed here as they are.
+Extraction, ``write_spef`` and ``read_spef`` now stand in one procedure, ``extract_routed``, used by the ECO, final and view stages and the clock report. The design repair with the case analysis lifted is the stage's only ``repair_design``: the second call that followed it in ``pins1`` resized and inserted nothing, and on the same placement the repair stage gave 22,402 against 22,315 um2 (+0.4%), +21.1 against +21.2 ps SS setup and +6.3 against +6.9 ps FF hold, and 3,507 against 3,504 hold buffers (runs ``pins2`` and ``pins1``). These small differences come from the timing repair taking another course from an unchanged start, and they are listed here as they are. Commit 0b8bf6c moved the core geometry and band edges that the macro and pin placement both computed into ``flow/bands.tcl``; a clean build of it (run ``bands``) gave a netlist and an ECO DEF identical to those of ``closure-2``, so this sign-off stands for it.
 
 Not run or not met
 ------------------

@@ -256,3 +256,13 @@ Each row is a run that reached a stage and decided something. Setup figures are 
      - 0 outside the stock list (88 windows); LVS passes
      - 14,452
      - 11-closure-signoff.rst
+   * - ``bands``
+     - 0b8bf6c, clean build
+     - ECO stage
+     - +19.4
+     - 0
+     - +9.7 FF
+     - 658 tracks
+     - 0 router; netlist and ECO DEF identical to ``closure-2``
+     - 14,452
+     - 11-closure-signoff.rst
