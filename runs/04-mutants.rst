@@ -100,3 +100,5 @@ The arguments below are arguments and not proofs.
    * - 107
      - ``rtl/mdet_seq.sv``: ``LLR_SHIFT`` sampled in every idle cycle
      - the sample is read only after the cycle that takes a block, which loads the current value in both designs
+
+The ``tool:`` row was tried again with the installed command 1.6d as run ``so-mut-3`` on the RTL and bench of ab4e115, the release commit: the same 50 mutants, the same survivors and the same note ("the design is too large"). The release runs ``v1.0-signoff`` and ``v1.0-release`` gave the same (run record "Release 1.0").

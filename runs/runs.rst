@@ -266,3 +266,63 @@ Each row is a run that reached a stage and decided something. Setup figures are 
      - 0 router; netlist and ECO DEF identical to ``closure-2``
      - 14,452
      - 11-closure-signoff.rst
+   * - ``v1.0-signoff``
+     - ab4e115 (``v1.0``), fresh clone, empty build
+     - sign-off, every check, and the own checks
+     - +26.8
+     - 0
+     - +9.5 FF
+     - 658 tracks
+     - 0 outside the stock list (88 windows); LVS passes
+     - 14,452
+     - 12-release.rst
+   * - ``v1.0-release``, ``v1.0-release-a``
+     - ab4e115, builds of ``v1.0-signoff`` and ``v1.0-a``
+     - sign-off with ``--release``
+     - +26.8
+     - 0
+     - +9.5 FF
+     - \-
+     - as ``v1.0-signoff``
+     - 14,452
+     - 12-release.rst
+   * - ``v1.0-a``
+     - ab4e115, fresh clone, empty build
+     - sign-off killed for memory; own checks pass
+     - \-
+     - \-
+     - \-
+     - 658 tracks
+     - \-
+     - 14,452
+     - 12-release.rst
+   * - ``v1.0-lock``, ``v1.0-views``
+     - ab4e115
+     - lock; views and their read-back
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 12-release.rst
+   * - ``drc-s5`` to ``drc-s10``
+     - ab4e115, build of ``v1.0-a``
+     - drc check, seeds 5 to 10
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 outside the stock list in each draw
+     - \-
+     - 12-release.rst
+   * - ``so-mut-3``
+     - ab4e115
+     - mutant check
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 04-mutants.rst
