@@ -5,8 +5,9 @@ Usage: $PYTHON_EXE scripts/drc_windows.py OUT [OUT ...]
 Each OUT is the output folder of a sign-off run that ran the drc check; its drc/ folder holds one cut
 GDS for each window. A window's centre is taken as the median centre of the layers whose shapes in the
 cut GDS span under 15 um (long straps and wires are kept whole by the cut and are left out), and is
-placed on the check's grid of 40 by 11 windows over the die. Prints the count for each folder and the
-count of the union. Needs Python with the klayout module.
+placed on the check's grid of 40 by 11 windows over the die, whose outline each cut GDS carries as its
+top cell's box. Prints the count for each folder and the count of the union. Needs Python with the
+klayout module.
 """
 import glob
 import statistics
@@ -14,7 +15,6 @@ import sys
 
 import klayout.db as db
 
-DIE_W, DIE_H = 399.924, 101.52
 COLUMNS, ROWS = 40, 11
 
 
@@ -27,6 +27,7 @@ def windows(folder):
         layout = db.Layout()
         layout.read(path)
         top = layout.top_cell()
+        die = top.dbbox()
         xs, ys = [], []
         for layer in layout.layer_indexes():
             box = top.dbbox_per_layer(layer)
@@ -35,8 +36,8 @@ def windows(folder):
                 ys.append(box.center().y)
         if not xs:
             sys.exit(f"drc_windows: no short shapes in {path}")
-        column = int(statistics.median(xs) // (DIE_W / COLUMNS))
-        row = int(statistics.median(ys) // (DIE_H / ROWS))
+        column = int((statistics.median(xs) - die.left) // (die.width() / COLUMNS))
+        row = int((statistics.median(ys) - die.bottom) // (die.height() / ROWS))
         found.add((column, row))
     return found
 
