@@ -3,7 +3,7 @@ Integration notes
 
 The tile ``mdet_tile`` is one flat hard block with its own clock trees, power grid and thirteen SRAM macros. The modem places four copies in a row in the strip between the channel estimator to the north and the LDPC decoder to the south. Each copy takes its matrices and vectors on the north edge, returns LLRs on the south edge, and is configured over APB on the west edge. Port behaviour is defined in the interface document, and the floorplan and power grid in the specification's sections of those names.
 
-Every figure below sits in a table that names the run it comes from. The database is that of run ``closure-2`` (RTL and flow of commit 89f57da), and the sign-off figures are those of run ``signoff-full-4`` on it. The read-back figures come from run ``views-2``, which read the views of the same database and is recorded in the run record "Hand-off views and their read-back". Release 1.0 (commit ab4e115, tag ``v1.0``) rebuilt the same database from a fresh clone: its runs ``v1.0-signoff`` and ``v1.0-views`` gave the same netlist, DEF and GDS and views equal byte for byte to those of ``views-2`` (run record "Release 1.0"), so the tables hold for the release. A later build replaces the tables row by row.
+Every figure below sits in a table that names the run it comes from. The database is that of run ``closure-2`` (RTL and flow of commit 89f57da), and the sign-off figures are those of run ``signoff-full-4`` on it. The read-back figures come from run ``views-2``, which read the views of the same database and is recorded in the run record "Hand-off views and their read-back". Release 1.0 (commit ab4e115, tag ``v1.0``) rebuilt the same database from a fresh clone: run ``v1.0-signoff`` gave the same netlist and DEF byte for byte and a GDS identical by layout comparison, and run ``v1.0-views``, on a first clone's build of the same layout, gave views equal byte for byte to those of ``views-2`` (run record "Release 1.0"), so the tables hold for the release. A later build replaces the tables row by row.
 
 Views
 -----

@@ -37,7 +37,7 @@ Runs
      - ``signoff run signoff/mdet_tile.toml --only mutants -j 4`` on the RTL and bench of ab4e115
      - the same 24 of 30 and 19 of 20, and the same note that the design is too large
 
-The builds of ``v1.0-a`` and ``v1.0-signoff`` are the same layout, and the same as that of ``closure-2``: the synthesized netlist and the ECO DEF, two of the three files that sign-off reads, are equal byte for byte, and the GDS files, the third, have the same length and differ in 1,566 bytes (read as the records' time stamps, not checked byte by byte); ``scripts/compare_gds.py`` (KLayout's layout comparison) finds them identical, and reports a difference between the GDS of ``closure-2`` and that of ``closure-1``. Every item line of ``v1.0-signoff`` equals that of ``signoff-full-4`` but for times and paths, and its record check passes 17 of 17 against ``runs/signoff.csv``, which ``signoff-full-4`` wrote. The layout picture drawn from the build of ``v1.0-a`` by ``make final-picture-small`` equals ``runs/mdet_tile_routed_small.png`` pixel for pixel (ImageMagick ``compare -metric AE``: 0), so the committed picture stands for the release.
+The builds of ``v1.0-a`` and ``v1.0-signoff`` are the same layout, and the same as that of ``closure-2``: the synthesized netlist and the ECO DEF, two of the three files that sign-off reads, are equal byte for byte. The GDS files, the third, are not: those of ``closure-2`` and ``v1.0-a`` have the same length and differ in 1,566 bytes (taken to be the records' time stamps, which was not checked byte by byte), and the pair of ``v1.0-a`` and ``v1.0-signoff`` was not compared by bytes. ``scripts/compare_gds.py`` (KLayout's layout comparison) finds the GDS of ``closure-2``, ``v1.0-a`` and ``v1.0-signoff`` identical, and reports a difference between the GDS of ``closure-2`` and that of ``closure-1``. Every item line of ``v1.0-signoff`` equals that of ``signoff-full-4`` but for times, paths and the record check, which ``signoff-full-4`` ran with ``--record``; that check passes 17 of 17 against ``runs/signoff.csv``, which ``signoff-full-4`` wrote. The layout picture drawn from the build of ``v1.0-a`` by ``make final-picture-small`` equals ``runs/mdet_tile_routed_small.png`` pixel for pixel (ImageMagick ``compare -metric AE``: 0), so the committed picture stands for the release.
 
 Verdicts
 --------
@@ -206,7 +206,7 @@ Six more draws of the drc check ran on the release layout, each with its own out
      - pass
      - 138,202 in 13 rules
 
-With seed 0 and ``drc-s1`` to ``drc-s4`` (run record "Closure sign-off"), the eleven draws covered 294 distinct windows of the 440. ``scripts/drc_windows.py`` counts them from the runs' output folders: each window's centre is the median centre of the layers whose shapes in the window's cut GDS span under 15 um, placed on the check's grid of 40 by 11 windows, and each draw then counts 88 distinct windows. By this count the first five draws covered 245 windows; the closure record gave 244 from a coarser count that took the centre of all shapes under 30 um and merged two windows. The six new draws added 49 windows, the last two only 12, since the draw favours windows with more wiring. The other 146 windows were never drawn and are unchecked.
+With seed 0 and ``drc-s1`` to ``drc-s4`` (run record "Closure sign-off"), the eleven draws covered 294 distinct windows of the 440. ``scripts/drc_windows.py`` counts them from the runs' output folders: each window's centre is the median centre of the layers whose shapes in the window's cut GDS span under 15 um, placed on the check's grid of 40 by 11 windows, and each draw then counts 88 distinct windows. By this count the first five draws covered 245 windows; the closure record gave 244 from a coarser count that took the centre of all shapes under 30 um and put some windows of one draw into the same grid cell (86 or 87 of 88 in three draws). The six new draws added 49 windows, the last two only 12, so the draw seems not to be uniform over the windows; how it weights them was not looked up. The other 146 windows were never drawn and are unchecked.
 
 Mutants
 -------
