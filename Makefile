@@ -1,7 +1,9 @@
 DESIGN = mdet_tile
 BUILD ?= build/$(DESIGN)
-# the ECO stage repairs what routing left and is the last: sign-off, the checks and the views read it
-LAST = $(BUILD)/eco
+# The ECO stage repairs what routing left and ends release 1.0. Release 1.1 swaps threshold-voltage
+# flavours on that database (flow/vt_swap.mk), and its stage is the last: sign-off, the checks and the
+# views read it. The targets of release 1.0 set LAST to the ECO stage.
+LAST = $(BUILD)/vt_swap
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 TCLSH ?= tclsh
 TIMEOUT ?= timeout 3600
@@ -153,14 +155,22 @@ report-cells-final: $(LAST).def $(CELLLIST)/approved.txt
 
 # The whole sign-off from a clean build: the layout to GDS, the sign-off command, and the project's own
 # checks on the routed tile. Every part runs even after a failure, and any failure fails the target.
-# SIGNOFF_FLAGS passes options to the sign-off command, such as --record.
+# SIGNOFF_FLAGS passes options to the sign-off command, such as --record. make signoff signs off
+# release 1.1 (the swap stage, with its own configuration and the LEF check of its pairs), and
+# make signoff-1.0 release 1.0 (the ECO stage), as it was released.
 SIGNOFF_FLAGS ?=
+SIGNOFF_CONFIG ?= signoff/$(DESIGN)_leakage.toml
+SIGNOFF_EXTRA ?= check-vt-pairs
 signoff: signoff-inputs
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) check-back-end report-cells-final || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) check-back-end report-cells-final $(SIGNOFF_EXTRA) || status=1; \
 	$(MAKE) reset-x reset-x-netlist scan-flush CHECK_NETLIST=$(LAST).v || status=1; \
 	exit $$status
+
+.PHONY: signoff-1.0
+signoff-1.0:
+	$(MAKE) signoff LAST=$(BUILD)/eco SIGNOFF_CONFIG=signoff/$(DESIGN).toml SIGNOFF_EXTRA=
 
 clean:
 	rm -rf $(BUILD)
@@ -170,3 +180,4 @@ include tests/checks.mk
 include tests/gates.mk
 include tools/equiv.mk
 include flow/back_end.mk
+include flow/vt_swap.mk

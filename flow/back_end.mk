@@ -118,8 +118,8 @@ LIBS_ff = $(FAST_CELL_LIBS) $(MACRO_LIBS)
 # report of the sign-off run of the same database, for its port figures
 SIGNOFF_REPORT ?=
 
-# the flow's worst setup and hold of a scene after the ECO stage, as "setup hold" in ps
-flow_slack = $(shell sed -n 's/^after $(1): setup wns \([-0-9.]*\) tns [-0-9.]*, hold wns \([-0-9.]*\) .*/\1 \2/p' $(BUILD)/logs/eco.log)
+# the flow's worst setup and hold of a scene after the last stage, as "setup hold" in ps
+flow_slack = $(shell sed -n 's/^after $(1): setup wns \([-0-9.]*\) tns [-0-9.]*, hold wns \([-0-9.]*\) .*/\1 \2/p' $(BUILD)/logs/$(notdir $(LAST)).log)
 
 .PHONY: check-views check-views-lef check-views-cells check-views-cases
 
