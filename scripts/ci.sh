@@ -52,9 +52,11 @@ step() {
 rtl_checks() {
   local make="make BUILD=$build/rtl THREADS=8"
   step --verdict "SIGNOFF PARTIAL" function 90 \
-    signoff run signoff/mdet_tile.toml --only lock,design,bench,mutants --out $build/function
+    signoff run signoff/mdet_tile_leakage.toml --only lock,design,bench,mutants --out $build/function
+  step configs 5 sh -c 'signoff validate signoff/mdet_tile.toml && signoff validate signoff/mdet_tile_leakage.toml'
   step units 30 tb/run_units.sh $build/units
   step cells 10 $make check-cells
+  step vt-pairs 5 $make check-vt-pairs-cases
   step reset-x 20 $make reset-x
   step reset-x-bad 20 $make reset-x-bad
 }
