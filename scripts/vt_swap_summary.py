@@ -1,0 +1,137 @@
+#!/usr/bin/env python3
+"""Counts the threshold-voltage swaps by flavour and by unit, and the leakage they moved.
+
+Reads the swap list of flow/vt_swap.tcl. With the per-instance power tables of two sign-off runs
+(power/instances.tsv of the run before and of the run after the swaps), it also gives the leakage of
+the logic by flavour and by unit in both, in mW. Prints reStructuredText tables for the run record.
+"""
+import argparse
+import collections
+import csv
+import re
+import sys
+
+FLAVOURS = ("SL", "L", "R")
+
+
+def flavour(cell):
+    match = re.search(r"_ASAP7_75t_(SL|L|R)$", cell)
+    return match.group(1) if match else None
+
+
+def unit(instance):
+    match = re.match(r"(u_[A-Za-z0-9_]+)\.", instance)
+    return match.group(1) if match else "top"
+
+
+def read_swaps(path):
+    swaps = []
+    with open(path) as table:
+        for number, line in enumerate(table, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 6 or flavour(fields[2]) is None or flavour(fields[3]) is None:
+                sys.exit("%s:%d: unreadable line: %s" % (path, number, line.strip()))
+            swaps.append(fields)
+    return swaps
+
+
+def read_power(path):
+    """instance -> (cell, leakage in W), for the kit's logic cells; fill and taps have no leakage."""
+    cells = {}
+    with open(path) as table:
+        reader = csv.DictReader(table, delimiter="\t")
+        for row in reader:
+            try:
+                leakage = float(row["leakage_w"])
+            except (KeyError, TypeError, ValueError):
+                sys.exit("%s: unreadable row: %s" % (path, row))
+            cells[row["instance"]] = (row["cell"], leakage)
+    return cells
+
+
+def table(header, rows):
+    lines = [".. list-table::", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        lines.append("   * - " + str(row[0]))
+        for value in row[1:]:
+            lines.append("     - " + str(value))
+    return "\n".join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--swaps", required=True)
+    parser.add_argument("--power-before", help="power/instances.tsv of the sign-off run before the swaps")
+    parser.add_argument("--power-after", help="power/instances.tsv of the sign-off run after the swaps")
+    args = parser.parse_args()
+
+    swaps = read_swaps(args.swaps)
+    by_pair = collections.Counter((flavour(s[2]), flavour(s[3])) for s in swaps)
+    by_unit = collections.defaultdict(collections.Counter)
+    for s in swaps:
+        by_unit[s[1]][(flavour(s[2]), flavour(s[3]))] += 1
+    pairs = [("SL", "L"), ("SL", "R"), ("L", "R")]
+    print("Swaps by flavour: %d in all" % len(swaps))
+    print()
+    print(table(["From", "To", "Cells"], [[a, b, "{:,}".format(by_pair[(a, b)])] for a, b in pairs]))
+    print()
+    rows = []
+    for name in sorted(by_unit):
+        counts = by_unit[name]
+        rows.append([name] + ["{:,}".format(counts[p]) for p in pairs] + ["{:,}".format(sum(counts.values()))])
+    print("Swaps by unit")
+    print()
+    print(table(["Unit", "SL to L", "SL to R", "L to R", "All"], rows))
+    print()
+
+    if not (args.power_before and args.power_after):
+        return 0
+    before = read_power(args.power_before)
+    after = read_power(args.power_after)
+    if set(before) != set(after):
+        sys.exit("the two power tables do not list the same instances")
+    swapped = {s[0]: s for s in swaps}
+    for name, s in swapped.items():
+        if name not in before or before[name][0] != s[2] or after[name][0] != s[3]:
+            sys.exit("%s: the power tables do not show the swap %s -> %s" % (name, s[2], s[3]))
+    for name in before:
+        if name not in swapped and before[name][0] != after[name][0]:
+            sys.exit("%s: the cell changed (%s -> %s) but is not in the swap list" % (name, before[name][0], after[name][0]))
+
+    def sums(cells):
+        by_flavour = collections.Counter()
+        by_unit_leak = collections.Counter()
+        count = collections.Counter()
+        other = 0.0
+        for name, (cell, leakage) in cells.items():
+            f = flavour(cell)
+            if f is None:
+                other += leakage
+                continue
+            by_flavour[f] += leakage
+            count[f] += 1
+            by_unit_leak[unit(name)] += leakage
+        return by_flavour, by_unit_leak, other, count
+
+    fb, ub, ob, cb = sums(before)
+    fa, ua, oa, ca = sums(after)
+    mw = lambda w: "%.3f" % (w * 1e3)
+    rows = [[f, "{:,}".format(cb[f]), mw(fb[f]), "{:,}".format(ca[f]), mw(fa[f])] for f in FLAVOURS]
+    rows.append(["kit cells", "{:,}".format(sum(cb.values())), mw(sum(fb.values())),
+                 "{:,}".format(sum(ca.values())), mw(sum(fa.values()))])
+    rows.append(["macros and other", "", mw(ob), "", mw(oa)])
+    print("Leakage by flavour (mW, sign-off power tables; kit cells include fill and taps, which have none)")
+    print()
+    print(table(["Flavour", "Cells before", "Leakage before", "Cells after", "Leakage after"], rows))
+    print()
+    rows = [[name, mw(ub[name]), mw(ua[name])] for name in sorted(set(ub) | set(ua))]
+    print("Leakage of the kit cells by unit (mW)")
+    print()
+    print(table(["Unit", "Before", "After"], rows))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
