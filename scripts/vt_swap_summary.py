@@ -1,7 +1,13 @@
 #!/usr/bin/env python3
 """Counts the threshold-voltage swaps by flavour and by unit, and the leakage they moved.
 
-Reads the swap list of flow/vt_swap.tcl. With the per-instance power tables of two sign-off runs
+Reads the swap list of flow/vt_swap.tcl. The synthesized gates have flat names, so a gate's unit is
+taken from the netlist (--netlist, with the cell and macro LEF files for the pin directions): it is the
+unit of the nearest register or macro that the gate feeds, counted in gates, ties going to the first
+name in sort order; a gate that reaches only output ports counts as "ports". A register's or macro's
+unit is the first part of its name (u_array, u_seq, ...), or "top" for those of the top level.
+
+With the per-instance power tables of two sign-off runs
 (power/instances.tsv of the run before and of the run after the swaps), it also gives the leakage of
 the logic by flavour and by unit in both, in mW. Prints reStructuredText tables for the run record.
 """
@@ -20,8 +26,102 @@ def flavour(cell):
 
 
 def unit(instance):
-    match = re.match(r"(u_[A-Za-z0-9_]+)\.", instance)
+    match = re.match(r"\\?(u_[A-Za-z0-9_]+)\.", instance)
     return match.group(1) if match else "top"
+
+
+def read_directions(paths):
+    """cell -> {pin: direction} from LEF MACROs."""
+    cells = {}
+    for path in paths:
+        cell = pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    cell = words[1]
+                    cells[cell] = {}
+                elif words[0] == "PIN" and cell:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and cell and pin:
+                    cells[cell][pin] = words[1]
+                elif words[0] == "END" and len(words) > 1 and words[1] == cell:
+                    cell = pin = None
+    return cells
+
+
+def read_netlist(path):
+    """instance -> (cell, {pin: [nets]}), and the output ports, from a flat structural netlist."""
+    with open(path) as netlist:
+        text = netlist.read()
+    outputs = set()
+    for match in re.finditer(r"^\s*output\s+(\[[^\]]*\]\s*)?([^;]+);", text, re.M):
+        for name in match.group(2).split(","):
+            outputs.add(name.strip())
+    instances = {}
+    pattern = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\]\.]*)\s*\((.*?)\);", re.M | re.S)
+    for match in pattern.finditer(text):
+        cell, name, body = match.groups()
+        if cell in ("module", "input", "output", "wire", "assign"):
+            continue
+        pins = {}
+        for pin in re.finditer(r"\.(\w+)\s*\(\s*(\{.*?\}|[^()]*?)\s*\)", body, re.S):
+            value = pin.group(2).strip()
+            nets = [n.strip() for n in value.strip("{}").split(",")] if value.startswith("{") else [value]
+            pins[pin.group(1)] = [n for n in nets if n and not re.match(r"^\d+'", n)]
+        instances[name.lstrip("\\")] = (cell, pins)
+    return instances, outputs
+
+
+def netlist_units(netlist, lefs):
+    directions = read_directions(lefs)
+    instances, outputs = read_netlist(netlist)
+    sinks = re.compile(r"^(SDF|DFF|DHL|DLL|ICG|ASYNC|fakeram)")
+    loads = collections.defaultdict(list)
+    drivers = collections.defaultdict(list)
+    for name, (cell, pins) in instances.items():
+        if cell not in directions:
+            sys.exit("%s: cell %s of %s is in no LEF file given" % (netlist, cell, name))
+        for pin, nets in pins.items():
+            direction = directions[cell].get(pin, directions[cell].get(pin + "[0]"))
+            if direction is None:
+                sys.exit("%s: %s has no pin %s in the LEF" % (netlist, cell, pin))
+            for net in nets:
+                (drivers if direction == "OUTPUT" else loads)[net].append(name)
+    label = {}
+    queue = collections.deque()
+    seeds = []
+    def direction(cell, pin):
+        return directions[cell].get(pin, directions[cell].get(pin + "[0]"))
+
+    for name, (cell, pins) in instances.items():
+        if sinks.match(cell):
+            for pin, nets in pins.items():
+                if direction(cell, pin) != "OUTPUT":
+                    seeds.extend((unit(name), name, net) for net in nets)
+    seeds.sort()
+    seeds.extend(("ports", "", net) for net in sorted(outputs))
+    net_label = {}
+    for name_unit, _, net in seeds:
+        if net not in net_label:
+            net_label[net] = name_unit
+            queue.append(net)
+    while queue:
+        net = queue.popleft()
+        for driver in drivers.get(net, []):
+            cell, pins = instances[driver]
+            if sinks.match(cell) or driver in label:
+                continue
+            label[driver] = net_label[net]
+            for pin, nets in pins.items():
+                if direction(cell, pin) != "OUTPUT":
+                    for source in nets:
+                        if source not in net_label:
+                            net_label[source] = net_label[net]
+                            queue.append(source)
+    return label
 
 
 def read_swaps(path):
@@ -63,11 +163,17 @@ def table(header, rows):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--swaps", required=True)
+    parser.add_argument("--netlist", help="the swapped netlist, for the units of the synthesized gates")
+    parser.add_argument("--lef", nargs="*", default=[], help="cell and macro LEF files, with --netlist")
     parser.add_argument("--power-before", help="power/instances.tsv of the sign-off run before the swaps")
     parser.add_argument("--power-after", help="power/instances.tsv of the sign-off run after the swaps")
     args = parser.parse_args()
 
     swaps = read_swaps(args.swaps)
+    if args.netlist:
+        labels = netlist_units(args.netlist, args.lef)
+        for s in swaps:
+            s[1] = labels.get(s[0], unit(s[0]) if unit(s[0]) != "top" else "unreached")
     by_pair = collections.Counter((flavour(s[2]), flavour(s[3])) for s in swaps)
     by_unit = collections.defaultdict(collections.Counter)
     for s in swaps:
