@@ -14,3 +14,18 @@ mdet_tile,setup_slack_ns,0.026837
 mdet_tile,synth_cells,91414
 mdet_tile,timed_endpoints,50134
 mdet_tile,wire_length_um,812984
+mdet_tile_leakage,bench_mmse_block_cycles,255
+mdet_tile_leakage,bench_pivot_cycles,17
+mdet_tile_leakage,cell_area_um2,14452.2
+mdet_tile_leakage,core_area_um2,39521.8
+mdet_tile_leakage,die_area_um2,40600.3
+mdet_tile_leakage,excepted_endpoints,444
+mdet_tile_leakage,exceptions,12
+mdet_tile_leakage,hold_slack_ns,0.009436
+mdet_tile_leakage,max_delays_ns,11.25
+mdet_tile_leakage,period_ns,1.25
+mdet_tile_leakage,power_mw,60.7738
+mdet_tile_leakage,setup_slack_ns,0.0098
+mdet_tile_leakage,synth_cells,91414
+mdet_tile_leakage,timed_endpoints,50134
+mdet_tile_leakage,wire_length_um,812984
