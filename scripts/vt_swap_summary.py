@@ -18,6 +18,8 @@ import re
 import sys
 
 FLAVOURS = ("SL", "L", "R")
+# fill and tap cells, which have no leakage and are left out of the counts
+PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 
 
 def flavour(cell):
@@ -170,6 +172,7 @@ def main():
     args = parser.parse_args()
 
     swaps = read_swaps(args.swaps)
+    labels = {}
     if args.netlist:
         labels = netlist_units(args.netlist, args.lef)
         for s in swaps:
@@ -216,24 +219,28 @@ def main():
             if f is None:
                 other += leakage
                 continue
+            if PHYSICAL.match(cell):
+                if leakage:
+                    sys.exit("%s (%s): a physical cell with leakage" % (name, cell))
+                continue
             by_flavour[f] += leakage
             count[f] += 1
-            by_unit_leak[unit(name)] += leakage
+            by_unit_leak[labels.get(name, unit(name))] += leakage
         return by_flavour, by_unit_leak, other, count
 
     fb, ub, ob, cb = sums(before)
     fa, ua, oa, ca = sums(after)
     mw = lambda w: "%.3f" % (w * 1e3)
     rows = [[f, "{:,}".format(cb[f]), mw(fb[f]), "{:,}".format(ca[f]), mw(fa[f])] for f in FLAVOURS]
-    rows.append(["kit cells", "{:,}".format(sum(cb.values())), mw(sum(fb.values())),
+    rows.append(["logic cells", "{:,}".format(sum(cb.values())), mw(sum(fb.values())),
                  "{:,}".format(sum(ca.values())), mw(sum(fa.values()))])
     rows.append(["macros and other", "", mw(ob), "", mw(oa)])
-    print("Leakage by flavour (mW, sign-off power tables; kit cells include fill and taps, which have none)")
+    print("Leakage by flavour (mW, sign-off power tables; logic cells without fill and taps, which have none)")
     print()
     print(table(["Flavour", "Cells before", "Leakage before", "Cells after", "Leakage after"], rows))
     print()
     rows = [[name, mw(ub[name]), mw(ua[name])] for name in sorted(set(ub) | set(ua))]
-    print("Leakage of the kit cells by unit (mW)")
+    print("Leakage of the logic cells by unit (mW)%s" % (", gates by the netlist" if labels else ""))
     print()
     print(table(["Unit", "Before", "After"], rows))
     return 0
