@@ -3,12 +3,41 @@ Integration notes
 
 The tile ``mdet_tile`` is one flat hard block with its own clock trees, power grid and thirteen SRAM macros. The modem places four copies in a row in the strip between the channel estimator to the north and the LDPC decoder to the south. Each copy takes its matrices and vectors on the north edge, returns LLRs on the south edge, and is configured over APB on the west edge. Port behaviour is defined in the interface document, and the floorplan and power grid in the specification's sections of those names.
 
+Release 1.1 is the same tile with lower leakage: a threshold-voltage swap on the routed database of 1.0 moved 31,604 logic cells to slower flavours of the same footprint (run record "Release 1.1: leakage recovery by threshold-voltage swap"). The outline, pins, constraints and clock arrivals that a parent sees did not change; the timing models did, where swapped cells lie on the paths of ports. ``make views`` now writes the views from the swap stage; of the views of 1.1 against those of 1.0, both built in run ``views-leak-1``:
+
+.. list-table:: Views of release 1.1 against release 1.0 (run ``views-leak-1``)
+   :header-rows: 1
+
+   * - View
+     - Against 1.0
+     - Why
+   * - abstract (LEF)
+     - equal byte for byte
+     - the flavours of a cell share size and pins, and no cell moved
+   * - constraints, four SDCs
+     - equal byte for byte
+     - the clock tree is unchanged, so the arrivals that the port delays contain are the same
+   * - netlist
+     - equal but for the cell names of the 31,604 swapped cells
+     - only the flavour of those cells changed
+   * - timing models, SS and FF
+     - differ in their timing tables
+     - the swapped cells are slower; the port arcs through them changed
+   * - parasitics, SS and FF
+     - equal but for the driver's cell name on each ``*D`` line and 59 (SS) or 45 (FF) lines of rounding, at most 0.043%, or node order
+     - no wire moved; the extraction names the driving cell
+   * - layout (GDS)
+     - differs in the cells of the swapped instances
+     - each swapped instance refers to the layout of its new flavour
+
+The views are written from ``vt_swap.odb`` and ``vt_swap.gds``; the 1.0 views come from ``make views LAST=build/mdet_tile/eco``. The tables below keep the figures of release 1.0 where 1.1 left them unchanged, and say so where it did not.
+
 Every figure below sits in a table that names the run it comes from. The database is that of run ``closure-2`` (RTL and flow of commit 89f57da), and the sign-off figures are those of run ``signoff-full-4`` on it. The read-back figures come from run ``views-2``, which read the views of the same database and is recorded in the run record "Hand-off views and their read-back". Release 1.0 (commit ab4e115, tag ``v1.0``) rebuilt the same database from a fresh clone: run ``v1.0-signoff`` gave the same netlist and DEF byte for byte and a GDS identical by layout comparison, and run ``v1.0-views``, on a first clone's build of the same layout, gave views equal byte for byte to those of ``views-2`` (run record "Release 1.0"), so the tables hold for the release. A later build replaces the tables row by row.
 
 Views
 -----
 
-``make views`` writes the views from the ECO database, which is the last stage of the flow and the one that sign-off reads. Nothing in the table is committed. Paths are relative to the build folder ``build/mdet_tile/``.
+``make views`` writes the views from the database of the last stage, the swap stage of release 1.1 (``vt_swap``), which sign-off reads. Nothing in the table is committed. Paths are relative to the build folder ``build/mdet_tile/``.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -17,7 +46,7 @@ Views
      - File
      - Contents
    * - layout
-     - ``eco.gds``
+     - ``vt_swap.gds``
      - the tile streamed from the routed DEF with the kit's cell layouts, as sign-off reads it
    * - abstract
      - ``views/mdet_tile.lef``
@@ -35,7 +64,7 @@ Views
      - ``views/mdet_tile_func_ss.sdc``, ``_func_ff``, ``_shift_ss``, ``_shift_ff``
      - both modes at both corners, each standing alone
    * - routed database
-     - ``eco.odb``, ``eco.def``
+     - ``vt_swap.odb``, ``vt_swap.def``
      - the database in the router's own format, and the same design as DEF for other tools
    * - approved cells
      - ``celllist/approved.txt``
@@ -142,28 +171,37 @@ The static IR drop of the tile is analysed with an ideal supply at each of the s
 
 The limit is 2% of the supply per rail, 12.6 mV at SS (0.63 V), from the parent's source to the tile's cells. The drop in the parent's grid up to the feed points adds to the tile's own, so the parent may drop only what the tile leaves.
 
-.. list-table:: IR drop per rail at SS (``signoff-full-4``)
+.. list-table:: IR drop per rail at SS (1.0: ``signoff-full-4``; 1.1: ``so-leak-1``)
    :header-rows: 1
 
    * - Rail
-     - Tile, feed points to cells
-     - Left for the parent's grid
+     - Tile, feed points to cells, 1.0
+     - Tile, 1.1
+     - Left for the parent's grid, 1.1
    * - ``VDD``
      - 1.22% (7.72 mV), at ``u_lmem1``
-     - 0.78% (4.88 mV)
+     - 1.22% (7.71 mV), at ``u_lmem1``
+     - 0.78% (4.89 mV)
    * - ``VSS``
      - 1.39% (8.75 mV), at a clock buffer on the north edge by ``u_ymem0``
-     - 0.61% (3.85 mV)
+     - 1.39% (8.73 mV), at the same clock buffer
+     - 0.61% (3.87 mV)
 
-.. list-table:: Power at SS on the sign-off workload (``signoff-full-4``)
+.. list-table:: Power at SS on the sign-off workload (1.0: ``signoff-full-4``; 1.1: ``so-leak-1``)
    :header-rows: 1
 
    * - Figure
-     - Value
+     - 1.0
+     - 1.1
    * - tile
      - 62.2 mW
+     - 60.8 mW
    * - of which the SRAMs
      - 52.5 mW
+     - 52.5 mW
+   * - leakage
+     - 3.87 mW
+     - 2.60 mW
 
 Clocks
 ------
@@ -373,17 +411,21 @@ Approved cells
 
 The flow uses only the cells of the approved list, which ``scripts/celllist/make_list.tcl`` makes from the kit's Liberty and LEF. ``scripts/celllist/report_cells.tcl`` checks a netlist in Verilog or DEF against the list and counts the share of SLVT instances, whose limit is 35%. ``make report-cells-final`` runs it on the routed DEF and ``make check-views-cells`` on the view netlist.
 
-.. list-table:: Cell report of the view netlist (``closure-2``)
+.. list-table:: Cell report of the view netlist (``closure-2`` for 1.0, ``views-leak-1`` for 1.1)
    :header-rows: 1
 
    * - Figure
-     - Value
+     - 1.0
+     - 1.1
    * - logic instances
+     - 108,729, and 13 macros
      - 108,729, and 13 macros
    * - cells off the approved list
      - 0
+     - 0
    * - SLVT share of logic instances
      - 22.55% (24,513 instances)
+     - 4.91% (5,340 instances)
 
 Figures that rest on the SRAM models
 ------------------------------------

@@ -326,3 +326,53 @@ Each row is a run that reached a stage and decided something. Setup figures are 
      - \-
      - \-
      - 04-mutants.rst
+   * - ``vt-swap-dev``
+     - 89f57da layout of 1.0 (build of ``v1.0-signoff``), swap stage of 560de73
+     - threshold-voltage swap of release 1.1, 31,604 cells
+     - +10.0 (flow)
+     - 0
+     - +9.6 FF (flow)
+     - \-
+     - \-
+     - 14,452
+     - 13-leakage.rst
+   * - ``reh-1``
+     - 8432fc8, fresh clone, empty build
+     - synthesis through the swap stage and its GDS
+     - +10.0 (flow)
+     - 0
+     - +9.6 FF (flow)
+     - \-
+     - \-
+     - 14,452
+     - 13-leakage.rst
+   * - ``so-leak-1``
+     - layout of ``vt-swap-dev`` (equal to ``reh-1``'s)
+     - sign-off of 1.1, 22 checks, ``--record``
+     - +9.8
+     - 0
+     - +9.4 FF
+     - \-
+     - LVS passes
+     - 14,452
+     - 13-leakage.rst
+   * - ``drc-leak-s1`` to ``drc-leak-s4``
+     - layout of ``vt-swap-dev``
+     - sign-off ``drc`` check of 1.1, seeds 1 to 4
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 markers outside the stock list in 4 x 88 windows
+     - \-
+     - 13-leakage.rst
+   * - ``views-leak-1``
+     - layout of ``vt-swap-dev``
+     - views of 1.1 and of 1.0, and their read-back
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 13-leakage.rst
