@@ -21,9 +21,9 @@ Runs
    * - ``so-leak-1``
      - ``signoff run signoff/mdet_tile_leakage.toml --only`` 22 checks ``--record -j 4`` on the build of ``vt-swap-dev``; left out: design, coverage, mutants (RTL and bench unchanged), gatesim, rtl, crossings and drc
      - ``SIGNOFF PARTIAL``, 22 of 22 checks pass, goals included; wrote the rows of ``mdet_tile_leakage`` in ``runs/signoff.csv``; 45 minutes
-   * - ``drc-leak-s1`` to ``drc-leak-s4``
-     - ``signoff run signoff/mdet_tile_leakage.toml --only drc --seed N -j 2 --out build/drc-sN`` on the build of ``vt-swap-dev``, two at a time
-     - each passes with no marker outside the 14 rules that stock blocks break too, and none of VT.AUX.2; 39 to 42 minutes each; the four draws cover 226 distinct windows of the 440 (``scripts/drc_windows.py``)
+   * - ``drc-leak-s1`` to ``drc-leak-s6``
+     - ``signoff run signoff/mdet_tile_leakage.toml --only drc --seed N -j 2 --out build/drc-sN`` on the build of ``vt-swap-dev``, two at a time (seeds 5 and 6 beside the release run)
+     - each passes with no marker outside the 14 rules that stock blocks break too, and none of VT.AUX.2; 39 to 42 minutes each; the six draws cover 254 distinct windows of the 440 (``scripts/drc_windows.py``)
    * - ``views-leak-1``
      - ``make views check-views`` on the build of ``vt-swap-dev``, and the same with ``LAST=build/mdet_tile/eco`` for the views of 1.0
      - every view of both written and every read-back passes; 1.1 against 1.0: the LEF and the four SDCs equal byte for byte; the netlist equal but for the flavour of the 31,604 swapped cells; the two Liberty models differ in their timing tables; each SPEF equal but for the driver's cell name on each ``*D`` line and 59 (SS) or 45 (FF) lines of rounding (at most 0.043%) or node order. The view netlist holds 5,340 SLVT of 108,729 logic instances (4.91%) and 0 off the list
@@ -32,6 +32,8 @@ Method
 ------
 
 Candidates are the logic cells of the flavour being left that have an approved cell of the same name in the slower flavour. Left out: every cell with a pin on the clock network (the tree's buffers, the clock gates, the lockup latch and the registers, which are its sinks), every sequential cell, the cells held by ``dont_touch`` (the ``scan_en`` trees, which the flow holds after repairing them), the macros, and the fill and tap cells, which keep their flavour. The first phase offers each SLVT cell its LVT twin, the second each LVT cell, old or new, its RVT twin, each in order of falling slack at the cell's outputs. Cells whose slack exceeds the margin by 150 ps go in one batch, after which every path that ends short gives back its batch swaps. Each other swap is kept if the slacks of the cell's output pins and of the pins that drive its inputs keep the setup margin and lose no hold slack under the hold guard, by more than a tolerance of 0.5 ps against the slacks before any swap. That test reads pin slacks, which show only the worst path through a pin, so after each phase every endpoint of the four scenes (both modes at SS and FF) is timed again: a setup path that ends under the margin gives back the swap on it whose stage adds the most delay, and a hold path that ends under the guard and lower than before gives back the swaps that took load off its nets, round by round until no endpoint is short. The stage fails if any endpoint then still is. The timer reads the 1.0 routed extraction (``eco.spef``), since no wire moves, with OCV derates and clock uncertainty from the constraints as the flow always reads them.
+
+Two earlier versions of the stage ended with setup endpoints under the margin at SS and hold endpoints below the guard by more than the tolerance, and their final check failed the stage: the first had no clean-up (104 setup endpoints, down to 8.4 ps), the second a clean-up that gave back only swaps of the phase it followed and stopped when a short path had none (152 setup endpoints, down to 7.3 ps). Neither database was used. The clean-up as it stands, which gives back swaps of either phase and fails the stage when a short path has none, is the answer to that.
 
 In ``vt-swap-dev`` the batches took 1,502 and 1,631 cells (103 given back in the second); one at a time, 17,816 of 23,002 SLVT cells and 16,947 of 38,126 LVT cells kept their swap; the clean-up gave back 6 swaps after the first phase and 194 in six rounds after the second. The stage took about 22 minutes, most of it in the second phase.
 
@@ -82,7 +84,7 @@ Pairs of flavours in the LEF
 Implant rules
 -------------
 
-The platform's DRC deck has one rule on the threshold implant layers, VT.AUX.2 (LVT, SLVT and SRAMVT may not overlap); it has no width or spacing rule on them, so a narrow island of one flavour between cells of another breaks no rule of the deck. In the LEF each cell's implant covers exactly its own box (the obstructions above), so cells that abut do not overlap; the cells' layouts were not read for this. The drc check's windows of ``drc-leak-s1`` to ``drc-leak-s4`` hold no VT.AUX.2 marker, nor any marker outside the 14 rules that stock blocks break too. Release 1.0 already placed cells of all three flavours side by side, and fill cells of all three, one site wide among them.
+The platform's DRC deck has one rule on the threshold implant layers, VT.AUX.2 (LVT, SLVT and SRAMVT may not overlap); it has no width or spacing rule on them, so a narrow island of one flavour between cells of another breaks no rule of the deck. In the LEF each cell's implant covers exactly its own box (the obstructions above), so cells that abut do not overlap; the cells' layouts were not read for this. The drc check's windows of ``drc-leak-s1`` to ``drc-leak-s6`` hold no VT.AUX.2 marker, nor any marker outside the 14 rules that stock blocks break too. Release 1.0 already placed cells of all three flavours side by side, and fill cells of all three, one site wide among them.
 
 DRC draws
 ---------
@@ -112,8 +114,16 @@ Each draw ran the drc check alone with its own seed and output folder on the lay
      - 4
      - pass
      - 135,676 in 14 rules
+   * - ``drc-leak-s5``
+     - 5
+     - pass
+     - 136,544 in 14 rules
+   * - ``drc-leak-s6``
+     - 6
+     - pass
+     - 140,035 in 14 rules
 
-The four draws together covered 226 distinct windows of the 440 (``scripts/drc_windows.py build/drc-s1 ... build/drc-s4``); the other 214 were not drawn for this layout in these four.
+The six draws together covered 254 distinct windows of the 440 (``scripts/drc_windows.py build/drc-s1 ... build/drc-s6``). Seeds 5 and 6 gave the same marker counts as the draws of the same seeds on the 1.0 layout (run record "Release 1.0"), as they should where no metal changed.
 
 Swaps
 -----
@@ -631,11 +641,69 @@ Other figures of ``so-leak-1``
      - 17 and 255 cycles
      - 17 and 255 cycles (bench 15 of 15 on the RTL)
 
+Release runs
+------------
+
+Release 1.1 is commit f8fb454, tagged ``v1.1``; the commits after it hold only records, the README, the integration notes and the counting scripts of this record, none of which is an input of a layout stage or of sign-off. ``v1.1-signoff`` is ``make signoff`` from a fresh clone of f8fb454 beside the locked files, with an empty build folder, at eight threads (sign-off at ``-j 4``). It shared the machine with the DRC draws of seeds 5 and 6, with a CI run for its first 13 minutes, and for about a minute with a sign-off run of the 1.0 configuration that a mistaken ``make -n signoff-1.0`` started in the dev build and that was stopped. It took 136 minutes: the flow of 1.0 to its ECO stage 7, the swap stage 26, the GDS under 1, sign-off 102, the own checks 2.
+
+Its build is the layout of the dev runs: the synthesized netlist, the 1.0 ECO DEF and the 1.0 ECO netlist equal those of ``v1.0-signoff`` byte for byte, so release 1.0 still builds as released; the swap stage's DEF, netlist and swap list equal those of ``vt-swap-dev`` and ``reh-1`` byte for byte, and its GDS is identical to that of ``vt-swap-dev`` by layout comparison (``scripts/compare_gds.py``).
+
+The verdict was ``SIGNOFF OPEN``: 29 checks passed, ``frozen`` and both goals of 1.1 among them, and ``mutants`` is open under its ``tool:`` row, with the same 24 of 30 and 19 of 20 and the same survivors as in 1.0. The record check passes 17 of 17 against the rows of ``so-leak-1``. Every figure that ``so-leak-1`` also gave is the same. Lines of ``v1.1-signoff``::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       26 of 26 items passed, 439 s
+   PASS  lvs          7 of 7 items passed, 707 s
+   PASS  equiv        6 of 6 items passed, 2740 s
+   PASS  bench        15 of 15 items passed, 3352 s
+   PASS  crossings    6 of 6 items passed, 3418 s
+   PASS  power        4 of 4 items passed, 3685 s
+   PASS  coverage     3 of 3 items passed, 3688 s
+   PASS  rtl          7 of 7 items passed, 3753 s
+   PASS  slack        36 of 36 items passed, 3800 s
+   PASS  ir           2 of 2 items passed, 4554 s
+   PASS  clocks       16 of 16 items passed, 5135 s
+   PASS  gatesim      22 of 22 items passed, 5496 s
+   PASS  drc          3 of 3 items passed, 5896 s
+   OPEN  mutants      1 of 2 items passed, 6097 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent) [open: tool: ...]
+           note: survivors were not tried for differences that no output uses: the design is too large
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_mmse_block_cycles=255 bench_pivot_cycles=17 synth_cells=91414 die_area_um2=40600
+            core_area_um2=39522 cell_area_um2=14452 wire_length_um=8.1298e+05 power_mw=60.774 period_ns=1.25
+            setup_slack_ns=0.0098 hold_slack_ns=0.009436 timed_endpoints=50134 exceptions=12
+            excepted_endpoints=444 max_delays_ns=11.25
+   SIGNOFF OPEN mdet_tile_leakage (not signed off): 29 passed; open: mutants; not applicable: antenna,
+            rebuilt, levels, faults
+
+The other checks (size, design, structure, grid, placement, macros, routing, parasitics, corners, electrical, sdc, constrained, exceptions) passed too. The drc check's seed 0 found 134,133 markers in the 14 stock rules, as on the 1.0 layout, and none outside them; with the six draws, 266 of the 440 windows were drawn for 1.1 and 174 were not.
+
+The project's own checks after it, on the swap stage's database and netlist::
+
+   clk ss: port registers within 16.1 ps of the mean (u_yin.spare_data[78]$_DFFE_PP_/CLK)
+   clk ff: port registers within 10.3 ps of the mean (u_yin.spare_data[78]$_DFFE_PP_/CLK)
+   pclk ss: port registers within 0.4 ps of the mean (u_apb.cr_wdata[23]$_DFFE_PP_/CLK)
+   hold buffers: 4477 cells, 365.8 of 14452.2 um2 of cell area, 2.53%
+   utilization: 56.5% of 39521.8 um2 (cells 14452.2, taps 97.1, macros 7764.8 um2; fillers and decaps 14167.6 um2 left out)
+   build/mdet_tile/vt_swap.def: 613539 instances, 13 macros, 504797 fill/decap/tap, 108729 logic of which 5340 SLVT (4.91%, limit 35.0%), 0 off the list
+   CHECK PASS: 196 pairs, 31604 swaps; each pair has the same size, site, pins, port shapes and obstructions, and the implant of its own flavour over the same shapes
+   reset-x: pass on the RTL in rtl in 0 s
+   reset-x: pass on build/mdet_tile/vt_swap.v in 1 s
+   scan-flush: pass on build/mdet_tile/vt_swap.v in 2 s
+
+The scan flush shifted eight chains, four of 1,501 and four of 1,500 flops, with one lockup latch.
+
+Exit criterion 1, the approved cells on the routed netlist of 1.1 (``make report-cells-final`` in ``v1.1-signoff``): 108,729 logic instances, 0 off the list, 5,340 SLVT (4.91%, limit 35%). Exit criterion 2, the pivot step as the bench measured it in ``v1.1-signoff``: ``bench_pivot_cycles`` = 17 cycles, against at most 24 (and ``bench_mmse_block_cycles`` 255, against at most 256).
+
+Every figure of the README's 1.1 column was read from the lines above and from the report of ``v1.1-signoff``.
+
+``v1.1-release``, ``signoff run signoff/mdet_tile_leakage.toml --release -j 4 --out build/signoff-release`` on the build of ``v1.1-signoff``, is recorded below once it has ended.
+
 What was not checked
 --------------------
 
-- ``so-leak-1`` left out gatesim, rtl, crossings, drc, coverage, mutants and design; the release runs run them all.
-- The DRC draws cover windows of the die, not the whole die: 88 of 440 a draw, and 226 over the four draws of seeds 1 to 4.
+- ``so-leak-1`` left out gatesim, rtl, crossings, drc, coverage, mutants and design; ``v1.1-signoff`` ran them all.
+- The DRC draws cover windows of the die, not the whole die: 88 of 440 a draw, and 266 over seed 0 and the six draws of seeds 1 to 6; 174 windows were not drawn for 1.1 and are unchecked.
 - The swap stage's own test reads pin slacks in the flow's timer; only the clean-up's timing of every endpoint, and sign-off itself, are taken as the result.
 - The margin rests on the correlation of one database before and after the swaps; a path whose difference from sign-off is larger than any seen here would eat into the 3.5 ps that the margin leaves.
 - The leakage figures rest on the kit's Liberty at SS and the workload's activity; the SRAMs' leakage is their typical view's.

@@ -356,14 +356,14 @@ Each row is a run that reached a stage and decided something. Setup figures are 
      - LVS passes
      - 14,452
      - 13-leakage.rst
-   * - ``drc-leak-s1`` to ``drc-leak-s4``
+   * - ``drc-leak-s1`` to ``drc-leak-s6``
      - layout of ``vt-swap-dev``
-     - sign-off ``drc`` check of 1.1, seeds 1 to 4
+     - sign-off ``drc`` check of 1.1, seeds 1 to 6
      - \-
      - \-
      - \-
      - \-
-     - 0 markers outside the stock list in 4 x 88 windows
+     - 0 markers outside the stock list in 6 x 88 windows
      - \-
      - 13-leakage.rst
    * - ``views-leak-1``
@@ -375,4 +375,14 @@ Each row is a run that reached a stage and decided something. Setup figures are 
      - \-
      - \-
      - \-
+     - 13-leakage.rst
+   * - ``v1.1-signoff``
+     - f8fb454 (``v1.1``), fresh clone, empty build
+     - sign-off of 1.1, every check, and the own checks
+     - +9.8
+     - 0
+     - +9.4 FF
+     - \-
+     - 0 outside the stock list (88 windows); LVS passes
+     - 14,452
      - 13-leakage.rst
