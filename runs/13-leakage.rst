@@ -13,14 +13,14 @@ Runs
      - What ran
      - Result
    * - ``vt-swap-dev``
-     - the swap stage on a copy of the build of ``v1.0-signoff``, eight threads, with the stage script of 560de73 less a later edit of its comments
+     - the swap stage on a copy of the build of ``v1.0-signoff``, eight threads, with the stage script of 560de73 as it stood before its comments were edited for that commit
      - 31,604 cells change flavour; the flow's SS setup 10.0 ps, FF hold 9.6 ps; about 23 minutes with the GDS
    * - ``reh-1``
      - a fresh clone of 8432fc8, an empty build folder, ``make signoff-inputs`` at eight threads
      - 33 minutes, beside ``so-leak-1``; the synthesized netlist, the 1.0 ECO DEF and netlist equal those of ``v1.0-signoff`` byte for byte, and the swap stage's DEF, netlist and swap list equal those of ``vt-swap-dev`` byte for byte; the GDS is identical by layout comparison (``scripts/compare_gds.py``)
    * - ``so-leak-1``
-     - ``signoff run signoff/mdet_tile_leakage.toml --only`` 22 checks ``--record -j 4`` on the build of ``vt-swap-dev``; left out: design, coverage, mutants (RTL and bench unchanged), gatesim, rtl, crossings and drc
-     - ``SIGNOFF PARTIAL``, 22 of 22 checks pass, goals included; wrote the rows of ``mdet_tile_leakage`` in ``runs/signoff.csv``; 45 minutes
+     - ``signoff run signoff/mdet_tile_leakage.toml --only`` 23 checks ``--record -j 4`` on the build of ``vt-swap-dev``; left out: design, coverage, mutants (RTL and bench unchanged), gatesim, rtl, crossings and drc
+     - ``SIGNOFF PARTIAL``, 22 checks pass, goals included, and ``record`` is not applicable in a run that records; wrote the rows of ``mdet_tile_leakage`` in ``runs/signoff.csv``; 45 minutes
    * - ``drc-leak-s1`` to ``drc-leak-s6``
      - ``signoff run signoff/mdet_tile_leakage.toml --only drc --seed N -j 2 --out build/drc-sN`` on the build of ``vt-swap-dev``, two at a time (seeds 5 and 6 beside the release run)
      - each passes with no marker outside the 14 rules that stock blocks break too, and none of VT.AUX.2; 39 to 42 minutes each; the six draws cover 254 distinct windows of the 440 (``scripts/drc_windows.py``)
@@ -73,10 +73,12 @@ After the swaps the correlation holds (the table of ``vt-swap-dev``'s endpoints 
 Pairs of flavours in the LEF
 ----------------------------
 
-``make check-vt-pairs`` (``scripts/vt_pairs.py``) reads the MACRO of both cells of each pair that the swap list uses from the kit's cell LEF files and compares them statement by statement, with the cell's name taken out: class, origin, foreign offset, size, symmetry, site, every pin with its direction, use and port shapes, and the obstructions. The kit draws each cell's threshold implant as obstructions on RVTN/RVTP, LVTN/LVTP or SLVTN/SLVTP over the whole cell box; those layers are compared as one implant layer whose shapes must be equal, and each cell must carry the implant of its own flavour and no other. On the swap list of ``vt-swap-dev``::
+``make check-vt-pairs`` (``scripts/vt_pairs.py``) reads the MACRO of both cells of each pair that the swap list uses from the kit's cell LEF files and compares them statement by statement, with the cell's name taken out: class, origin, foreign offset, size, symmetry, site, every pin with its direction, use and port shapes, and the obstructions. The kit draws each cell's threshold implant as obstructions on RVTN/RVTP, LVTN/LVTP or SLVTN/SLVTP over the whole cell box; those layers are compared as one implant layer whose shapes must be equal, and each cell must carry the implant of its own flavour and no other. On the swap list of ``v1.1-signoff``, which equals that of ``vt-swap-dev``, the first three lines and the last::
 
-   ok   AND2x2_ASAP7_75t_SL -> AND2x2_ASAP7_75t_L (...)
-   ...
+   ok   AND2x2_ASAP7_75t_L -> AND2x2_ASAP7_75t_R (525 swaps): 44 statements equal, implant LVT -> RVT
+   ok   AND2x2_ASAP7_75t_SL -> AND2x2_ASAP7_75t_L (790 swaps): 44 statements equal, implant SLVT -> LVT
+   ok   AND2x2_ASAP7_75t_SL -> AND2x2_ASAP7_75t_R (376 swaps): 44 statements equal, implant SLVT -> RVT
+   (193 more lines of the same form)
    CHECK PASS: 196 pairs, 31604 swaps; each pair has the same size, site, pins, port shapes and obstructions, and the implant of its own flavour over the same shapes
 
 ``make check-vt-pairs-cases`` passes the kit's INVx1 pair and fails it, naming the size, on a copy of the LVT LEF in which the cell is one site wider. CI runs the cases.
@@ -89,7 +91,7 @@ The platform's DRC deck has one rule on the threshold implant layers, VT.AUX.2 (
 DRC draws
 ---------
 
-Each draw ran the drc check alone with its own seed and output folder on the layout of ``vt-swap-dev``, which equals that of the release build (see Release runs). Markers by rule, from each draw's ``violations.txt``; all lie in the rules that stock blocks break too, which the check does not judge.
+Each draw ran the drc check by itself (``--only drc``) with its own seed and output folder on the layout of ``vt-swap-dev``, which equals that of the release build (see Release runs). Markers by rule, from each draw's ``violations.txt``; all lie in the rules that stock blocks break too, which the check does not judge.
 
 .. list-table::
    :header-rows: 1
@@ -421,7 +423,7 @@ The flow's own power report at SS with its default activity, in the stage's log,
 Worst endpoints
 ---------------
 
-The ten worst setup and hold endpoints of each mode at SS and FF (``scripts/worst_paths.py``), before (``v1.0-signoff``) and after (``so-leak-1``). The setup paths that were worst in 1.0 into ``u_array.g_adder[3].z_re`` now have more company: the worst ten at SS in ``func`` lie between 9.8 and 14.1 ps, all in the row adders. Hold moved by at most 0.35 ps at these endpoints; at any endpoint it fell by at most 1.8 ps (SS) and 1.3 ps (FF), counted from the two runs' timing tables.
+The ten worst setup and hold endpoints of each mode at SS and FF (``scripts/worst_paths.py``), before (``v1.0-signoff``) and after (``so-leak-1``). In 1.0 the worst SS setup endpoint was in ``u_array.g_adder[3].z_re`` at +26.8 ps; after the swaps the worst ten at SS in ``func`` lie between +9.8 and +14.1 ps, all in the row adders (``u_array.g_adder``). The worst hold slack fell from +9.5 to +9.4 ps at FF and from +30.1 to +29.9 ps at SS, at the same endpoint.
 
 Before, ``v1.0-signoff``::
 
@@ -695,7 +697,7 @@ The scan flush shifted eight chains, four of 1,501 and four of 1,500 flops, with
 
 Exit criterion 1, the approved cells on the routed netlist of 1.1 (``make report-cells-final`` in ``v1.1-signoff``): 108,729 logic instances, 0 off the list, 5,340 SLVT (4.91%, limit 35%). Exit criterion 2, the pivot step as the bench measured it in ``v1.1-signoff``: ``bench_pivot_cycles`` = 17 cycles, against at most 24 (and ``bench_mmse_block_cycles`` 255, against at most 256).
 
-Every figure of the README's 1.1 column was read from the lines above and from the report of ``v1.1-signoff``.
+Every figure of the README's 1.1 column was read from the lines above and from the report of ``v1.1-signoff``. The worst ten endpoints of ``v1.1-signoff`` (``scripts/worst_paths.py``) and its correlation with the release build's swap stage (``scripts/slack_correlation.py``) print the same as those of ``so-leak-1`` above, line for line.
 
 ``v1.1-release``, ``signoff run signoff/mdet_tile_leakage.toml --release -j 4 --out build/signoff-release`` on the build of ``v1.1-signoff``, is recorded below once it has ended.
 

@@ -348,7 +348,7 @@ Each row is a run that reached a stage and decided something. Setup figures are 
      - 13-leakage.rst
    * - ``so-leak-1``
      - layout of ``vt-swap-dev`` (equal to ``reh-1``'s)
-     - sign-off of 1.1, 22 checks, ``--record``
+     - sign-off of 1.1, 23 checks (22 pass, ``record`` recording), ``--record``
      - +9.8
      - 0
      - +9.4 FF
