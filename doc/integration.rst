@@ -27,8 +27,8 @@ Release 1.1 is the same tile with lower leakage: a threshold-voltage swap on the
      - equal but for the driver's cell name on each ``*D`` line and 59 (SS) or 45 (FF) lines of rounding, at most 0.043%, or node order
      - no wire moved; the extraction names the driving cell
    * - layout (GDS)
-     - differs in the cells of the swapped instances
-     - each swapped instance refers to the layout of its new flavour
+     - differs (``scripts/compare_gds.py`` on the 1.0 ECO GDS of the dev build and the swap stage's GDS of ``v1.1-signoff``); where it differs was not listed
+     - it is streamed from the DEF, in which each swapped instance names the cell of its new flavour
 
 The views are written from ``vt_swap.odb`` and ``vt_swap.gds``; the 1.0 views come from ``make views LAST=build/mdet_tile/eco``. The tables below keep the figures of release 1.0 where 1.1 left them unchanged, and say so where it did not.
 
