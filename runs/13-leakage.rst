@@ -699,6 +699,8 @@ Exit criterion 1, the approved cells on the routed netlist of 1.1 (``make report
 
 Every figure of the README's 1.1 column was read from the lines above and from the report of ``v1.1-signoff``. The worst ten endpoints of ``v1.1-signoff`` (``scripts/worst_paths.py``) and its correlation with the release build's swap stage (``scripts/slack_correlation.py``) print the same as those of ``so-leak-1`` above, line for line.
 
+``v1.1-views``, ``make views check-views`` on the build of ``v1.1-signoff`` while ``v1.1-release`` ran: each of the ten views equals that of ``views-leak-1`` byte for byte, and every read-back passes.
+
 ``v1.1-release``, ``signoff run signoff/mdet_tile_leakage.toml --release -j 4 --out build/signoff-release`` on the build of ``v1.1-signoff``, is recorded below once it has ended.
 
 What was not checked

@@ -386,3 +386,13 @@ Each row is a run that reached a stage and decided something. Setup figures are 
      - 0 outside the stock list (88 windows); LVS passes
      - 14,452
      - 13-leakage.rst
+   * - ``v1.1-views``
+     - f8fb454, build of ``v1.1-signoff``
+     - views of 1.1 and their read-back
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 13-leakage.rst
