@@ -701,7 +701,38 @@ Every figure of the README's 1.1 column was read from the lines above and from t
 
 ``v1.1-views``, ``make views check-views`` on the build of ``v1.1-signoff`` while ``v1.1-release`` ran: each of the ten views equals that of ``views-leak-1`` byte for byte, and every read-back passes.
 
-``v1.1-release``, ``signoff run signoff/mdet_tile_leakage.toml --release -j 4 --out build/signoff-release`` on the build of ``v1.1-signoff``, is recorded below once it has ended.
+``v1.1-release`` is ``signoff run signoff/mdet_tile_leakage.toml --release -j 4 --out build/signoff-release`` on the build of ``v1.1-signoff``, in an output folder of its own so that the report of ``v1.1-signoff`` stays; it took 101 minutes, with ``v1.1-views`` beside it for its first minutes. It ended ``SIGNOFF FAIL``: the same 29 checks passed with the same figures, and ``mutants`` failed, since with ``--release`` no pending row holds a check open. As in 1.0, the release bars fail on the mutant check alone, and release 1.1 is **not signed off**. Lines of ``v1.1-release``::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       26 of 26 items passed, 374 s
+   PASS  lvs          7 of 7 items passed, 716 s
+   PASS  equiv        6 of 6 items passed, 1199 s
+   PASS  coverage     3 of 3 items passed, 3850 s
+   PASS  slack        36 of 36 items passed, 3893 s
+   PASS  power        4 of 4 items passed, 4087 s
+   PASS  bench        15 of 15 items passed, 4522 s
+   PASS  rtl          7 of 7 items passed, 4575 s
+   PASS  clocks       16 of 16 items passed, 4961 s
+   PASS  ir           2 of 2 items passed, 5136 s
+   PASS  gatesim      22 of 22 items passed, 5480 s
+   PASS  drc          3 of 3 items passed, 5817 s
+           note: the deck ran on 88 of the die's 440 windows; --seed draws others
+           note: 134133 markers lie in 14 rules that stock blocks break too, and are not judged
+   FAIL  mutants      1 of 2 items passed, 6010 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent) [open: tool: ...]
+           note: survivors were not tried for differences that no output uses: the design is too large
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_mmse_block_cycles=255 bench_pivot_cycles=17 synth_cells=91414 die_area_um2=40600
+            core_area_um2=39522 cell_area_um2=14452 wire_length_um=8.1298e+05 power_mw=60.774 period_ns=1.25
+            setup_slack_ns=0.0098 hold_slack_ns=0.009436 timed_endpoints=50134 exceptions=12
+            excepted_endpoints=444 max_delays_ns=11.25
+   SIGNOFF FAIL mdet_tile_leakage (not signed off): 29 passed; failed: mutants; not applicable: antenna,
+            rebuilt, levels, faults
+
+The other checks (size, design, structure, placement, crossings, grid, electrical, parasitics, corners, macros, exceptions, constrained, sdc, routing) passed too.
+
+``make signoff-1.0``, the target that signs off release 1.0 as released, was not run in full in this job; ``signoff validate`` passes on its configuration in CI, and its layout is the one that ``v1.1-signoff`` built, byte for byte that of ``v1.0-signoff``.
 
 What was not checked
 --------------------

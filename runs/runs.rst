@@ -396,3 +396,13 @@ Each row is a run that reached a stage and decided something. Setup figures are 
      - \-
      - \-
      - 13-leakage.rst
+   * - ``v1.1-release``
+     - f8fb454, build of ``v1.1-signoff``
+     - ``--release``: ``SIGNOFF FAIL`` on the mutant check alone, 29 checks pass
+     - +9.8
+     - 0
+     - +9.4 FF
+     - \-
+     - 0 outside the stock list (88 windows); LVS passes
+     - 14,452
+     - 13-leakage.rst
