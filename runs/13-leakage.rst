@@ -15,6 +15,15 @@ Runs
    * - ``vt-swap-dev``
      - the swap stage on a copy of the build of ``v1.0-signoff``, eight threads, with the stage script of 560de73 as it stood before its comments were edited for that commit
      - 31,604 cells change flavour; the flow's SS setup 10.0 ps, FF hold 9.6 ps; about 23 minutes with the GDS
+   * - ``vt-swap-try-1``
+     - the first version of the swap stage on the same build: per-cell test against the slacks just before each swap, no clean-up
+     - failed its own final check: 104 SS setup endpoints under the 10 ps margin, down to 8.4 ps, and 200 hold endpoint checks below the guard by more than the tolerance (196 at FF); database not used
+   * - ``vt-swap-try-2``
+     - the second version: incremental delay tolerance of zero, reference slacks from before any swap, and a clean-up that gave back only swaps of the phase it followed
+     - failed its own final check: 152 SS setup endpoints under the margin, down to 7.3 ps, and 46 hold endpoint checks below the guard by more than the tolerance (42 at FF); database kept only to read the short paths, not used. A run between the two, with the reference slacks but no clean-up, was stopped before its end and decided nothing. The counts of both were read from the stage's log before the next run of the stage wrote over it
+   * - ``picture-leak``
+     - ``make final-picture-small`` on the build of ``vt-swap-dev``, from the swap stage's DEF
+     - equals ``runs/mdet_tile_routed_small.png`` pixel for pixel (ImageMagick ``compare -metric AE``: 0), so the committed picture stands for 1.1 too
    * - ``reh-1``
      - a fresh clone of 8432fc8, an empty build folder, ``make signoff-inputs`` at eight threads
      - 33 minutes, beside ``so-leak-1``; the synthesized netlist, the 1.0 ECO DEF and netlist equal those of ``v1.0-signoff`` byte for byte, and the swap stage's DEF, netlist and swap list equal those of ``vt-swap-dev`` byte for byte; the GDS is identical by layout comparison (``scripts/compare_gds.py``)
@@ -731,6 +740,8 @@ Every figure of the README's 1.1 column was read from the lines above and from t
             rebuilt, levels, faults
 
 The other checks (size, design, structure, placement, crossings, grid, electrical, parasitics, corners, macros, exceptions, constrained, sdc, routing) passed too.
+
+CI: ``.ci/run`` on fresh clones with an empty HOME passed 15 of 15 steps on 8106c6f (run ``ci-11``, 13 minutes, beside the layout of ``v1.1-signoff``) and on e5a5381, the commit that records ``v1.1-release`` (run ``ci-12``, 9 minutes); the commits between them change only records, the README and the integration notes.
 
 ``make signoff-1.0``, the target that signs off release 1.0 as released, was not run in full in this job; ``signoff validate`` passes on its configuration in CI, and its layout is the one that ``v1.1-signoff`` built, byte for byte that of ``v1.0-signoff``.
 

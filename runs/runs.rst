@@ -326,6 +326,16 @@ Each row is a run that reached a stage and decided something. Setup figures are 
      - \-
      - \-
      - 04-mutants.rst
+   * - ``vt-swap-try-1``, ``vt-swap-try-2``
+     - layout of 1.0 (build of ``v1.0-signoff``), two earlier versions of the swap stage
+     - swap stage, failed its own final check
+     - +8.4 and +7.3 (flow)
+     - 0
+     - under the guard at FF (flow)
+     - \-
+     - \-
+     - 14,452
+     - 13-leakage.rst
    * - ``vt-swap-dev``
      - 89f57da layout of 1.0 (build of ``v1.0-signoff``), swap stage of 560de73
      - threshold-voltage swap of release 1.1, 31,604 cells
@@ -385,6 +395,16 @@ Each row is a run that reached a stage and decided something. Setup figures are 
      - \-
      - 0 outside the stock list (88 windows); LVS passes
      - 14,452
+     - 13-leakage.rst
+   * - ``picture-leak``
+     - layout of ``vt-swap-dev``
+     - layout picture of 1.1, equal to the committed one pixel for pixel
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
      - 13-leakage.rst
    * - ``v1.1-views``
      - f8fb454, build of ``v1.1-signoff``
