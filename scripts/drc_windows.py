@@ -1,6 +1,6 @@
 """Counts the distinct DRC windows that sign-off runs drew.
 
-Usage: $PYTHON_EXE scripts/drc_windows.py OUT [OUT ...]
+Usage: $PYTHON_EXE scripts/drc_windows.py [--def DEF --lef LEF [--lef LEF ...]] OUT [OUT ...]
 
 Each OUT is the output folder of a sign-off run that ran the drc check; its drc/ folder holds one cut
 GDS for each window. A window's centre is taken as the median centre of the layers whose shapes in the
@@ -8,8 +8,14 @@ cut GDS span under 15 um (long straps and wires are kept whole by the cut and ar
 placed on the check's grid of 40 by 11 windows over the die, whose outline each cut GDS carries as its
 top cell's box. Prints the count for each folder and the count of the union. Needs Python with the
 klayout module.
+
+With --def (the layout's DEF) and --lef (the LEF of its macros), it also describes the windows that no
+folder drew: for each, the share of its area under macros and the count of placed logic cells (fill,
+tap and decap cells left out), and the same counts over the drawn windows for comparison.
 """
+import argparse
 import glob
+import re
 import statistics
 import sys
 
@@ -42,15 +48,109 @@ def windows(folder):
     return found
 
 
+def macro_sizes(lefs):
+    """MACRO name -> (width, height) in um, from LEF files."""
+    sizes = {}
+    for path in lefs:
+        name = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    name = words[1]
+                elif name and words[:1] == ["SIZE"]:
+                    sizes[name] = (float(words[1]), float(words[3]))
+    if not sizes:
+        sys.exit("drc_windows: no MACRO with a SIZE in the LEF files")
+    return sizes
+
+
+NOT_LOGIC = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+.*\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+
+
+def window_contents(def_path, sizes):
+    """(die box in um, {window: macro area um2}, {window: logic cells}) from the DEF."""
+    units, die, macro_area, logic = None, None, {}, {}
+    with open(def_path) as text:
+        lines = iter(text)
+        for line in lines:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                numbers = [int(n) for n in re.findall(r"-?\d+", line)]
+                die = [n / units for n in numbers[:4]]
+            elif line.startswith("COMPONENTS"):
+                break
+        if units is None or die is None:
+            sys.exit(f"drc_windows: no UNITS or DIEAREA in {def_path}")
+        width, height = (die[2] - die[0]) / COLUMNS, (die[3] - die[1]) / ROWS
+        statement = ""
+        for line in lines:
+            if line.startswith("END COMPONENTS"):
+                break
+            statement += line
+            if not line.rstrip().endswith(";"):
+                continue
+            match = COMPONENT.match(statement.replace("\n", " "))
+            statement = ""
+            if not match:
+                continue
+            master, x, y, orient = match.group(2), int(match.group(4)) / units, int(match.group(5)) / units, match.group(6)
+            if master in sizes:
+                w, h = sizes[master]
+                if orient in ("E", "W", "FE", "FW"):
+                    w, h = h, w
+                for column in range(COLUMNS):
+                    for row in range(ROWS):
+                        left, bottom = die[0] + column * width, die[1] + row * height
+                        dx = min(x + w, left + width) - max(x, left)
+                        dy = min(y + h, bottom + height) - max(y, bottom)
+                        if dx > 0 and dy > 0:
+                            macro_area[(column, row)] = macro_area.get((column, row), 0) + dx * dy
+            elif not NOT_LOGIC.match(master):
+                key = (min(int((x - die[0]) // width), COLUMNS - 1), min(int((y - die[1]) // height), ROWS - 1))
+                logic[key] = logic.get(key, 0) + 1
+        else:
+            sys.exit(f"drc_windows: no END COMPONENTS in {def_path}")
+    return die, width * height, macro_area, logic
+
+
+def describe(label, squares, area, macro_area, logic):
+    under = [s for s in squares if macro_area.get(s, 0) >= area / 2]
+    cells = sorted(logic.get(s, 0) for s in squares)
+    if not cells:
+        print(f"{label}: none")
+        return
+    print(f"{label}: {len(squares)} windows, {len(under)} at least half under macros; "
+          f"logic cells a window: min {cells[0]}, median {statistics.median(cells):.0f}, max {cells[-1]}, "
+          f"total {sum(cells)}")
+
+
 def main():
-    if len(sys.argv) < 2:
-        sys.exit(__doc__)
+    parser = argparse.ArgumentParser(usage=__doc__)
+    parser.add_argument("--def", dest="def_path")
+    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("folders", nargs="+")
+    args = parser.parse_args()
+    if bool(args.def_path) != bool(args.lef):
+        sys.exit("drc_windows: --def and --lef go together")
     union = set()
-    for folder in sys.argv[1:]:
+    for folder in args.folders:
         found = windows(folder)
         print(f"{folder}: {len(found)} windows")
         union |= found
     print(f"union: {len(union)} of {COLUMNS * ROWS} windows")
+    if args.def_path:
+        die, area, macro_area, logic = window_contents(args.def_path, macro_sizes(args.lef))
+        every = {(c, r) for c in range(COLUMNS) for r in range(ROWS)}
+        describe("drawn", sorted(union), area, macro_area, logic)
+        describe("never drawn", sorted(every - union), area, macro_area, logic)
+        for square in sorted(every - union, key=lambda s: (s[1], s[0])):
+            print(f"  never drawn: column {square[0]:2d} row {square[1]:2d}, "
+                  f"x {die[0] + square[0] * (die[2] - die[0]) / COLUMNS:7.1f} um, "
+                  f"y {die[1] + square[1] * (die[3] - die[1]) / ROWS:6.1f} um, "
+                  f"{100 * macro_area.get(square, 0) / area:3.0f}% under macros, {logic.get(square, 0)} logic cells")
 
 
 if __name__ == "__main__":
