@@ -3,11 +3,18 @@
 Usage: $PYTHON_EXE scripts/drc_windows.py [--def DEF --lef LEF [--lef LEF ...]] OUT [OUT ...]
 
 Each OUT is the output folder of a sign-off run that ran the drc check; its drc/ folder holds one cut
-GDS for each window. A window's centre is taken as the median centre of the layers whose shapes in the
-cut GDS span under 15 um (long straps and wires are kept whole by the cut and are left out), and is
+GDS for each window. The cut clips the routing layers to the window and a margin, and keeps long straps
+and the cells that cross its edge whole. A window's centre is taken as the median centre of the layers
+whose shapes in the cut GDS span a window's size within 2 um each way (the clipped layers); where no
+layer does, as the mean centre of the layers that span under 15 um, each weighted by the area of its
+extent, so that a few cells that cross the edge do not outweigh the window's own wiring. The centre is
 placed on the check's grid of 40 by 11 windows over the die, whose outline each cut GDS carries as its
-top cell's box. Prints the count for each folder and the count of the union. Needs Python with the
-klayout module.
+top cell's box. Prints the count for each folder and the count of the union; a folder whose cuts give
+fewer distinct windows than cuts is flagged. Needs Python with the klayout module.
+
+An earlier version took the median centre of all layers under 15 um; in a window with few cells of its
+own, the layers of one cell that crosses its edge could outnumber the window's wiring and place the
+window in its neighbour.
 
 With --def (the layout's DEF) and --lef (the LEF of its macros), it also describes the windows that no
 folder drew: for each, the share of its area under macros and the count of placed logic cells (fill,
@@ -34,17 +41,32 @@ def windows(folder):
         layout.read(path)
         top = layout.top_cell()
         die = top.dbbox()
-        xs, ys = [], []
+        width, height = die.width() / COLUMNS, die.height() / ROWS
+        clipped, short = [], []
         for layer in layout.layer_indexes():
             box = top.dbbox_per_layer(layer)
-            if not box.empty() and box.width() < 15 and box.height() < 15:
-                xs.append(box.center().x)
-                ys.append(box.center().y)
-        if not xs:
-            sys.exit(f"drc_windows: no short shapes in {path}")
-        column = int((statistics.median(xs) - die.left) // (die.width() / COLUMNS))
-        row = int((statistics.median(ys) - die.bottom) // (die.height() / ROWS))
+            if box.empty():
+                continue
+            if abs(box.width() - width) < 2 and abs(box.height() - height) < 2:
+                clipped.append(box)
+            if box.width() < 15 and box.height() < 15:
+                short.append(box)
+        if clipped:
+            x = statistics.median(box.center().x for box in clipped)
+            y = statistics.median(box.center().y for box in clipped)
+        else:
+            area = sum(box.area() for box in short)
+            if area <= 0:
+                sys.exit(f"drc_windows: no short shapes in {path}")
+            x = sum(box.center().x * box.area() for box in short) / area
+            y = sum(box.center().y * box.area() for box in short) / area
+        column = int((x - die.left) // width)
+        row = int((y - die.bottom) // height)
+        if not (0 <= column < COLUMNS and 0 <= row < ROWS):
+            sys.exit(f"drc_windows: {path} has its centre off the die")
         found.add((column, row))
+    if len(found) < len(files):
+        print(f"drc_windows: {folder}: {len(files)} cuts give only {len(found)} distinct windows")
     return found
 
 
