@@ -206,7 +206,7 @@ Six more draws of the drc check ran on the release layout, each with its own out
      - pass
      - 138,202 in 13 rules
 
-With seed 0 and ``drc-s1`` to ``drc-s4`` (run record "Closure sign-off"), the eleven draws covered 294 distinct windows of the 440. ``scripts/drc_windows.py`` counts them from the runs' output folders: each window's centre is the median centre of the layers whose shapes in the window's cut GDS span under 15 um, placed on the check's grid of 40 by 11 windows, and each draw then counts 88 distinct windows. By this count the first five draws covered 245 windows; the closure record gave 244 from a coarser count that took the centre of all shapes under 30 um and put some windows of one draw into the same grid cell (86 or 87 of 88 in three draws). The six new draws added 49 windows, the last two only 12, so the draw seems not to be uniform over the windows; how it weights them was not looked up. The other 146 windows were never drawn and are unchecked.
+With seed 0 and ``drc-s1`` to ``drc-s4`` (run record "Closure sign-off"), the eleven draws covered 294 distinct windows of the 440. ``scripts/drc_windows.py`` counts them from the runs' output folders: each window's centre is the median centre of the layers whose shapes in the window's cut GDS span under 15 um, placed on the check's grid of 40 by 11 windows, and each draw then counts 88 distinct windows. By this count the first five draws covered 245 windows; the closure record gave 244 from a coarser count that took the centre of all shapes under 30 um and put some windows of one draw into the same grid cell (86 or 87 of 88 in three draws). The six new draws added 49 windows, the last two only 12, so the draw seems not to be uniform over the windows; how it weights them was not looked up. The other 146 windows were never drawn and are unchecked. (Later note: these counts used an early rule of the script that placed some windows with few cells of their own in their neighbour and so counts too few; the folders are gone, and the run record "Release 1.1: leakage recovery by threshold-voltage swap", section "On the replacement machine", gives the corrected rule and, for the same seeds on the 1.1 layout, 302 windows.)
 
 Mutants
 -------

@@ -426,3 +426,83 @@ Each row is a run that reached a stage and decided something. Setup figures are 
      - 0 outside the stock list (88 windows); LVS passes
      - 14,452
      - 13-leakage.rst
+   * - ``ci-13``
+     - e2c9aad, fresh clone, empty HOME
+     - ``.ci/run``: 15 of 15 steps pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 13-leakage.rst
+   * - ``v1.1-head``
+     - e2c9aad, fresh clone, empty build
+     - sign-off of 1.1, every check, and the own checks: ``SIGNOFF OPEN``, 29 checks pass, the layout and figures of ``v1.1-signoff``
+     - +9.8
+     - 0
+     - +9.4 FF
+     - \-
+     - 0 outside the stock list (88 windows); LVS passes
+     - 14,452
+     - 13-leakage.rst
+   * - ``so-1.0-head``
+     - e2c9aad, build of ``v1.1-head``
+     - ``make signoff-1.0``, sign-off of 1.0 and its own checks: ``SIGNOFF OPEN``, 28 checks pass, the figures of ``v1.0-signoff``
+     - +26.8
+     - 0
+     - +9.5 FF
+     - \-
+     - 0 outside the stock list (88 windows); LVS passes
+     - 14,452
+     - 13-leakage.rst
+   * - ``drc-leak-s7`` to ``drc-leak-s12``
+     - f8fb454, build of ``v1.1-signoff``
+     - DRC draws of seeds 7 to 12 on the 1.1 layout
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 outside the stock list in each; 303 of 440 windows with seed 0 and seeds 1 to 12, by the earlier count
+     - \-
+     - 13-leakage.rst
+   * - ``v1.1-head-m2``
+     - 6f266fb, fresh clone, empty build, replacement machine
+     - sign-off of 1.1, every check, and the own checks: ``SIGNOFF OPEN``, 29 checks pass, the figures of ``v1.1-signoff``
+     - +9.8
+     - 0
+     - +9.4 FF
+     - \-
+     - 0 outside the stock list (88 windows); LVS passes
+     - 14,452
+     - 13-leakage.rst
+   * - ``v1.0-eco-m2``
+     - ab4e115 (``v1.0``), fresh clone, empty build, replacement machine
+     - the 1.0 flow to its ECO stage: netlist, DEF and parasitics equal those under ``v1.1-head-m2``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 13-leakage.rst
+   * - ``drc-m2-s1`` to ``drc-m2-s24``, ``drc-m2-s35``, ``drc-m2-s36``
+     - 6f266fb, build of ``v1.1-head-m2``
+     - DRC draws of seeds 1 to 24, 35 and 36 on the 1.1 layout
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 outside the stock list in each; 351 of 440 windows with seed 0, by the corrected count
+     - \-
+     - 13-leakage.rst
+   * - ``ci-14``
+     - 63c2707, fresh clone, empty HOME
+     - ``.ci/run``: 15 of 15 steps pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 13-leakage.rst
