@@ -150,7 +150,7 @@ A matrix ``H`` is four beats. Beat ``r`` carries row ``r`` (receive antenna ``r`
      - ``exponent``
      - signed block exponent ``e``, -128 to 127
 
-``tuser`` on the second to fourth beats is ignored. A matrix with ``tlast`` on an earlier beat is dropped at that ``tlast``. A matrix without ``tlast`` on its fourth beat is dropped, and beats are discarded up to and including the next beat with ``tlast``. Either case sets ``ERR.H_FRAME``. A matrix is complete when its fourth beat is accepted, and it is then written to its index as one operation.
+``tuser`` on the second to fourth beats is ignored. A matrix with ``tlast`` on an earlier beat is dropped at that ``tlast``. A matrix without ``tlast`` on its fourth beat is dropped, and beats are discarded up to and including the next beat with ``tlast``. Either case sets ``ERR.H_FRAME``, once every matrix ahead of it on ``h_axis`` has been written. A matrix is complete when its fourth beat is accepted, and it is then written to its index as one operation.
 
 Received vector stream
 ----------------------
@@ -176,9 +176,9 @@ A block is 32 beats. Beat ``v`` carries received vector ``y_v``, whose entry ``j
      - \-
      - ignored
 
-A block is malformed when ``tlast`` comes before the 32nd beat, when the 32nd beat has no ``tlast``, or when ``mode`` is 3. A short block ends at its ``tlast``. A block without ``tlast`` on the 32nd beat ends there, and later beats are discarded up to and including the next beat with ``tlast``. A malformed block still produces a full packet of zero LLRs, in order with the other blocks, and sets ``ERR.Y_FRAME``.
+A block is malformed when ``tlast`` comes before the 32nd beat, when the 32nd beat has no ``tlast``, or when ``mode`` is 3. A short block ends at its ``tlast``. A block without ``tlast`` on the 32nd beat ends there, and later beats are discarded up to and including the next beat with ``tlast``. A malformed block still produces a full packet of zero LLRs, in order with the other blocks, and sets ``ERR.Y_FRAME`` alone, whatever the state of its index.
 
-The tile holds up to eight blocks of vectors. ``y_axis_tready`` is low while all eight places are taken, and for one cycle whenever the detector reads the vector store in the same cycle as a beat would be written.
+The tile holds up to eight blocks of vectors, well formed or not, and the first beat of a ninth in its input buffer. ``y_axis_tready`` is low while all eight places are taken and that beat waits, and for one cycle whenever the detector reads the vector store in the same cycle as a beat would be written.
 
 LLR stream
 ----------
@@ -244,18 +244,18 @@ Where requests meet
 
    * - Requests
      - Outcome
-   * - A matrix for index ``i`` completes after a linear MMSE block has read ``i`` for its build and before that block writes its filter back
+   * - A matrix for index ``i`` is written after a linear MMSE block has read ``i`` for its build and before that block writes its filter back
      - The block is detected with the matrix it read. Its write-back is dropped, so the new matrix is kept, and ``ERR.WB_DROP`` is set. The next linear MMSE block on ``i`` builds from the new matrix. This holds for any number of matrices between the read and the write-back, including two, which restore the generation bit, because the index is marked as written at each of them.
    * - A matrix for index ``i`` completes while blocks on ``i`` that were complete before it wait in the vector store
-     - The matrix waits until each of those blocks has read ``i``, and they are detected with what ``i`` held before it.
+     - The matrix waits until each of those blocks has read ``i``, and they are detected with what ``i`` held before it. A filter that a linear MMSE block ahead of them writes back meanwhile is kept, and they use it.
    * - A matrix completes in the same cycle as the detector reads or writes the channel memory
      - The detector goes first. The matrix is written in a later cycle, and ``h_axis_tready`` stays low until it is.
    * - A vector beat arrives in the same cycle as the detector reads the vector store
      - The read goes first, ``y_axis_tready`` is low in that cycle, and the beat is taken later.
    * - Two blocks on the same index
      - They are detected in arrival order. A linear MMSE block that follows one which wrote the filter back uses that filter.
-   * - An APB access to the configuration memory while the sequencer runs a block
-     - ``apb_pready`` stays low until the sequencer reaches the boundary after its current block, then the access completes. The block runs wholly with the old words.
+   * - A write of ``CMEM_WDATA_HI`` or a read of ``CMEM_RDATA_LO`` while the sequencer runs a block
+     - ``apb_pready`` stays low until the sequencer reaches the boundary after its current block, then the access completes. The block runs wholly with the old words. The other configuration-memory registers answer at once.
    * - A write of ``N0``, ``LLR_SHIFT`` or ``PROG`` during a block
      - The block uses the values that it sampled when it started. Later blocks use the new values.
    * - ``CTRL.RUN`` cleared during a block
@@ -279,7 +279,7 @@ An APB access to a core register or the configuration memory that starts while `
 Registers
 ---------
 
-All registers are 32 bits. Unlisted bits read as 0 and ignore writes. An access to an address not in the table completes with ``apb_pslverr`` high and has no effect.
+All registers are 32 bits. Unlisted bits read as 0 and ignore writes. A write to a read-only register or field is ignored and completes without an error. An access to an address not in the table completes with ``apb_pslverr`` high and has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -313,7 +313,7 @@ All registers are 32 bits. Unlisted bits read as 0 and ignore writes. An access 
      - core
      - RO
      - 0x0
-     - bit 0 ``BUSY`` (a block is in the detector), bits 11:8 ``BLOCKS_STORED`` (complete blocks waiting in the vector store, 0 to 8)
+     - bit 0 ``BUSY`` (a block is in the detector), bits 11:8 ``BLOCKS_STORED`` (complete blocks waiting in the vector store, malformed ones included, 0 to 8)
    * - 0x018
      - ``ERR``
      - core
@@ -367,7 +367,7 @@ All registers are 32 bits. Unlisted bits read as 0 and ignore writes. An access 
      - core
      - WO
      - \-
-     - a write stores ``{CMEM_WDATA_HI, CMEM_WDATA_LO}`` at ``CMEM_ADDR`` and then increments ``CMEM_ADDR`` modulo 128
+     - a write stores ``{CMEM_WDATA_HI, CMEM_WDATA_LO}`` at ``CMEM_ADDR`` and then increments ``CMEM_ADDR`` modulo 128. A read returns 0.
    * - 0x04C
      - ``CMEM_RDATA_LO``
      - core

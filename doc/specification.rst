@@ -97,7 +97,7 @@ In fixed point, the reciprocal unit returns ``(M, delta)`` for the real mantissa
 - column ``k``: ``normalize(-a_ik M, x_ik + sx)``.
 - pivot: ``normalize(M, sx)``.
 
-A pivot whose real mantissa is zero or negative is below the reciprocal's input range. The reciprocal then returns ``(2^17 - 1, 7)``, the step goes on with it, and ``ev_pivot_sat`` pulses, which sets ``ERR.PIVOT_SAT``.
+A pivot whose real mantissa is zero or negative is below the reciprocal's input range. The reciprocal then returns ``(2^17 - 1, 7)``, the step goes on with it, and ``ev_pivot_sat`` pulses, which sets ``ERR.PIVOT_SAT``. It pulses too for a positive pivot whose reciprocal saturates at ``delta > 7``, and never for the reciprocals of gains and row scales.
 
 Filter
 ~~~~~~
