@@ -117,6 +117,8 @@ def round_shift(value, shift):
 def noise_operand(n0, e):
     """N0' = N0 * 2**(-24 - 2e) as (v, j) with N0' = v * 2**(j - 22),
     v below 2**17 and j in 0..16."""
+    if n0 == 0:
+        return 0, 0
     shift = 2 + 2 * e
     j = max(0, n0.bit_length() - shift - 17)
     v = round_shift(n0, shift + j)
