@@ -20,9 +20,9 @@ LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 
 # the RTL in the order of the design description, less the SRAM models, which synthesis takes from Liberty
-MACRO_MODELS = rtl/fakeram_256x64_model.sv rtl/fakeram7_128x64_model.sv
-RTL_FILES ?= $(filter-out $(MACRO_MODELS),\
-    $(shell echo 'package require json; puts [dict get [json::json2dict [read [open design.json]]] files]' | $(TCLSH)))
+DESIGN_JSON ?= design.json
+RTL_FILES ?= $(filter-out %/fakeram_256x64_model.sv %/fakeram7_128x64_model.sv,\
+    $(shell echo 'package require json; puts [dict get [json::json2dict [read [open $(DESIGN_JSON)]]] files]' | $(TCLSH)))
 
 # an outline for trial runs, as "width height" in um; empty once it is derived from the netlist
 CORE_SIZE ?=
@@ -139,8 +139,9 @@ report-cells: $(BUILD)/3_4_detail_place.odb $(CELLLIST)/approved.txt
 
 # constraints and taps of the placed block at every mode and corner
 EARLY_OUT ?= $(BUILD)/early
+EARLY_CONFIG ?= signoff/$(DESIGN).toml
 early: $(BUILD)/3_4_detail_place.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_4_detail_place.def --out $(EARLY_OUT)
+	signoff run $(EARLY_CONFIG) --early $(BUILD)/3_4_detail_place.def --out $(EARLY_OUT)
 
 # the tools that make calls, the simulator of the unit benches and the sign-off command
 check-tools:
@@ -155,22 +156,28 @@ report-cells-final: $(LAST).def $(CELLLIST)/approved.txt
 
 # The whole sign-off from a clean build: the layout to GDS, the sign-off command, and the project's own
 # checks on the routed tile. Every part runs even after a failure, and any failure fails the target.
-# SIGNOFF_FLAGS passes options to the sign-off command, such as --record. make signoff signs off
-# release 1.1 (the swap stage, with its own configuration and the LEF check of its pairs), and
-# make signoff-1.0 release 1.0 (the ECO stage), as it was released.
+# SIGNOFF_FLAGS passes options to the sign-off command, such as --record. make signoff signs off the
+# latest release, 1.2 (flow/repairs.mk). make signoff-1.1 signs off release 1.1 (the swap stage, with
+# its own configuration and the LEF check of its pairs), and make signoff-1.0 release 1.0 (the ECO
+# stage), as they were released.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIG ?= signoff/$(DESIGN)_leakage.toml
 SIGNOFF_EXTRA ?= check-vt-pairs
-signoff: signoff-inputs
+.PHONY: signoff-run signoff-1.1 signoff-1.0
+signoff: signoff-1.2
+
+signoff-run: signoff-inputs
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-back-end report-cells-final $(SIGNOFF_EXTRA) || status=1; \
 	$(MAKE) reset-x reset-x-netlist scan-flush CHECK_NETLIST=$(LAST).v || status=1; \
 	exit $$status
 
-.PHONY: signoff-1.0
+signoff-1.1:
+	$(MAKE) signoff-run
+
 signoff-1.0:
-	$(MAKE) signoff LAST=$(BUILD)/eco SIGNOFF_CONFIG=signoff/$(DESIGN).toml SIGNOFF_EXTRA=
+	$(MAKE) signoff-run LAST=$(BUILD)/eco SIGNOFF_CONFIG=signoff/$(DESIGN).toml SIGNOFF_EXTRA=
 
 clean:
 	rm -rf $(BUILD)
@@ -181,3 +188,4 @@ include tests/gates.mk
 include tools/equiv.mk
 include flow/back_end.mk
 include flow/vt_swap.mk
+include flow/repairs.mk

@@ -48,13 +48,18 @@ step() {
   fi
 }
 
-# The two groups use build folders of their own, so that no target is made by both at once.
+# The two groups use build folders of their own, so that no target is made by both at once. Both check
+# release 1.2, whose RTL and bench are the patched copy that make repairs-src writes; the released bench
+# of 1.1 is run on its own RTL too.
 rtl_checks() {
-  local make="make BUILD=$build/rtl THREADS=8"
+  local make="make BUILD=$build/rtl THREADS=8 $repairs"
   step --verdict "SIGNOFF PARTIAL" function 90 \
-    signoff run signoff/mdet_tile_leakage.toml --only lock,design,bench,mutants --out $build/function
-  step configs 5 sh -c 'signoff validate signoff/mdet_tile.toml && signoff validate signoff/mdet_tile_leakage.toml'
-  step units 30 tb/run_units.sh $build/units
+    signoff run signoff/mdet_tile_repairs.toml --only lock,design,bench,mutants --out $build/function
+  step --verdict "SIGNOFF PARTIAL" bench-1.1 30 \
+    signoff run signoff/mdet_tile_leakage.toml --only lock,design,bench --out $build/bench-1.1
+  step configs 5 sh -c 'for config in mdet_tile mdet_tile_leakage mdet_tile_repairs; do
+    signoff validate signoff/$config.toml || exit 1; done'
+  step units 30 env DESIGN_JSON=build/mdet_tile_1.2/src/design.json tb/run_units.sh $build/units
   step cells 10 $make check-cells
   step vt-pairs 5 $make check-vt-pairs-cases
   step reset-x 20 $make reset-x
@@ -62,7 +67,7 @@ rtl_checks() {
 }
 
 layout_checks() {
-  local make="make BUILD=$build THREADS=8"
+  local make="make BUILD=$build/layout THREADS=8 $repairs"
   step place 60 $make place picture
   step gates 20 $make check-gates
   step floorplan 20 $make check-floorplan
@@ -72,6 +77,11 @@ layout_checks() {
   step scan-flush 30 $make scan-flush
   step scan-flush-bad 30 $make scan-flush-bad
 }
+
+# the copy of release 1.2 comes first, since both groups read it
+src=build/mdet_tile_1.2/src
+repairs="DESIGN_JSON=$src/design.json CHECK_RTL=$src/rtl EARLY_CONFIG=signoff/mdet_tile_repairs.toml"
+step repairs-src 5 make repairs-src
 
 rtl_checks &
 layout_checks

@@ -1,8 +1,7 @@
-# The tile's modes, macros, power sources, crossings and listed cases, shared by the configuration of
-# release 1.0 (mdet_tile.toml) and that of the leakage ECO of release 1.1 (mdet_tile_leakage.toml).
-# Each of them includes this file and the specification's locked limits, and names its own files.
-
-design = "design.json"
+# The tile's modes, macros, power sources, crossings and listed cases, shared by the configurations of
+# release 1.0 (mdet_tile.toml), of the leakage ECO of release 1.1 (mdet_tile_leakage.toml) and of the
+# repairs of release 1.2 (mdet_tile_repairs.toml). Each of them includes this file and the
+# specification's locked limits, and names its own design description and files.
 
 [[mode]]
 name = "func"

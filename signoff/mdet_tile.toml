@@ -1,5 +1,6 @@
 # Release 1.0: the routed database of the ECO stage
 include = ["signoff/mdet_tile.limits.toml", "signoff/mdet_tile.shared.toml"]
+design = "design.json"
 
 [files]
 synth = "build/mdet_tile/synth.v"

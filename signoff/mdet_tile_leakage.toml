@@ -1,6 +1,7 @@
 # Release 1.1: the leakage ECO, threshold-voltage swaps on the routed database of release 1.0
 # (flow/vt_swap.tcl). Same locked limits, modes, macros, power sources and crossings as release 1.0.
 include = ["signoff/mdet_tile.limits.toml", "signoff/mdet_tile.shared.toml"]
+design = "design.json"
 
 [files]
 synth = "build/mdet_tile/synth.v"

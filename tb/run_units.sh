@@ -8,7 +8,7 @@ jobs=${JOBS:-3}
 passed=0
 failed=0
 
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || exit 1
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN_JSON:-design.json}") || exit 1
 
 run_bench() {
   local top=$1

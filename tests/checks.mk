@@ -3,6 +3,7 @@ CHECKS = $(BUILD)/checks
 CELL_MODELS = $(CHECKS)/cells
 CHECK_DB ?= $(BUILD)/3_4_detail_place.odb
 CHECK_NETLIST ?= $(CHECKS)/3_4_detail_place.v
+CHECK_RTL ?= rtl
 export SIMULATE SIMULATE_NETLIST
 
 .PHONY: reset-x reset-x-netlist scan-flush reset-x-bad reset-x-netlist-bad scan-flush-bad
@@ -17,7 +18,7 @@ $(CHECKS)/3_4_detail_place.v: $(CHECK_DB) tests/scan_flush/write_netlist.tcl
 	    || { tail -20 $(CHECKS)/write_netlist.log; exit 1; }
 
 reset-x: $(CELL_MODELS)/cells_R.v
-	@tests/reset_x/run.sh --out $(CHECKS)/reset_x_rtl --models $(CELL_MODELS)
+	@tests/reset_x/run.sh --out $(CHECKS)/reset_x_rtl --models $(CELL_MODELS) --rtl $(CHECK_RTL)
 
 reset-x-netlist: $(CELL_MODELS)/cells_R.v $(CHECK_NETLIST)
 	@tests/reset_x/run.sh --out $(CHECKS)/reset_x_netlist --models $(CELL_MODELS) --netlist $(CHECK_NETLIST)
@@ -40,7 +41,7 @@ endef
 # the registers' clock gate stays closed during the core reset, so CTRL and N0 read unknown
 reset-x-bad: $(CELL_MODELS)/cells_R.v
 	@rm -rf $(CHECKS)/reset_x_bad && mkdir -p $(CHECKS)/reset_x_bad/rtl
-	@cp rtl/*.sv $(CHECKS)/reset_x_bad/rtl/
+	@cp $(CHECK_RTL)/*.sv $(CHECKS)/reset_x_bad/rtl/
 	@sed -i 's/\.en(request || rst)/.en(request \&\& !rst)/' $(CHECKS)/reset_x_bad/rtl/mdet_csr.sv
 	@grep -qF '.en(request && !rst)' $(CHECKS)/reset_x_bad/rtl/mdet_csr.sv \
 	    || { echo "FAIL $@: the clock gate of mdet_csr was not found"; exit 1; }

@@ -1,0 +1,41 @@
+# Release 1.2: the repairs of the RTL and its bench, kept as patches in eco/1.2 and applied to a copy of
+# rtl/, tb/ and design.json, so that rtl/ and tb/ stay those of releases 1.0 and 1.1. The repaired RTL is
+# laid out anew by the same stages in a build folder of its own, ending with the swap stage of 1.1.
+REPAIRS = eco/1.2
+REPAIRS_PATCHES = $(sort $(wildcard $(REPAIRS)/*.patch))
+REPAIRS_BUILD = build/$(DESIGN)_1.2
+REPAIRS_SRC = $(REPAIRS_BUILD)/src
+REPAIRS_MAKE = $(MAKE) BUILD=$(REPAIRS_BUILD) DESIGN_JSON=$(REPAIRS_SRC)/design.json CHECK_RTL=$(REPAIRS_SRC)/rtl
+
+.PHONY: repairs-src repairs repairs-picture signoff-1.2 views-1.2
+
+# the copy, whose design description names its own RTL and bench and keeps the cases, specification
+# and model of the project
+$(REPAIRS_SRC)/design.json: $(REPAIRS_PATCHES) design.json $(wildcard rtl/*.sv tb/*)
+	@rm -rf $(REPAIRS_SRC) && mkdir -p $(REPAIRS_SRC)
+	@cp -r design.json rtl tb $(REPAIRS_SRC)/
+	@for patch in $(REPAIRS_PATCHES); do \
+	    patch -d $(REPAIRS_SRC) -p1 --forward --no-backup-if-mismatch --quiet < $$patch \
+	        || { echo "FAIL $$patch does not apply"; rm -f $@; exit 1; }; \
+	done
+	@$(PYTHON_EXE) -c 'import json, sys; src = sys.argv[1]; path = src + "/design.json"; design = json.load(open(path)); \
+	    move = lambda names: [src + "/" + name if name.startswith(("rtl/", "tb/")) else name for name in names]; \
+	    design["files"] = move(design["files"]); design["bench"]["files"] = move(design["bench"]["files"]); \
+	    json.dump(design, open(path, "w"), indent=2)' $(REPAIRS_SRC)
+	@echo "repairs: $(REPAIRS_SRC) from $(REPAIRS_PATCHES)"
+repairs-src: $(REPAIRS_SRC)/design.json
+
+# the layout of 1.2 to the swap stage and its GDS
+repairs: $(REPAIRS_SRC)/design.json
+	$(REPAIRS_MAKE) vt-swap
+
+repairs-picture: $(REPAIRS_SRC)/design.json
+	$(REPAIRS_MAKE) final-picture-small
+
+# The [frozen] table of 1.2 compares its layout with that of 1.1, which is built first.
+signoff-1.2: $(REPAIRS_SRC)/design.json
+	$(MAKE) vt-swap
+	$(REPAIRS_MAKE) signoff-run SIGNOFF_CONFIG=signoff/$(DESIGN)_repairs.toml
+
+views-1.2: $(REPAIRS_SRC)/design.json
+	$(REPAIRS_MAKE) views
