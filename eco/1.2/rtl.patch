@@ -1,3 +1,17 @@
+diff --git a/rtl/mdet_array.sv b/rtl/mdet_array.sv
+index 9c2b64b..b162972 100644
+--- a/rtl/mdet_array.sv
++++ b/rtl/mdet_array.sv
+@@ -431,7 +431,8 @@ module mdet_array #(
+     wide = $signed({value, 17'd0}) >>> 6'(shift + 7'sd16);
+     window = wide[17:0];
+     rounded = 17'((window + 18'sd1) >>> 1);
+-    if (9'($signed({3'b000, lead})) - 9'(shift) > 9'sd15 || rounded > 17'sd32767) begin
++    // a zero value has no magnitude bits and must not saturate at the left shift limit of 16
++    if (((lead != 6'd0 || value[35]) && 9'($signed({3'b000, lead})) - 9'(shift) > 9'sd15) || rounded > 17'sd32767) begin
+       return value[35] ? -16'sd32768 : 16'sd32767;
+     end
+     if (rounded < -17'sd32768) begin
 diff --git a/rtl/mdet_recip.sv b/rtl/mdet_recip.sv
 index 52edbb4..7a54f3b 100644
 --- a/rtl/mdet_recip.sv
