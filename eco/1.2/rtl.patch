@@ -29,3 +29,19 @@ index 52edbb4..7a54f3b 100644
  
    logic        r9_valid;
    logic        r9_sat;
+diff --git a/rtl/mdet_seq.sv b/rtl/mdet_seq.sv
+index 87537c0..aae6c77 100644
+--- a/rtl/mdet_seq.sv
++++ b/rtl/mdet_seq.sv
+@@ -266,7 +266,10 @@ module mdet_seq (
+       noise_rounded = noise_rounded >> 1;
+       noise_j_raw = noise_j_raw + 10'sd1;
+     end
+-    if (noise_j_raw > 10'sd16 || noise_rounded > 64'd131071) begin
++    if (n0_sample == 32'd0) begin
++      noise_v_next = 17'd0;
++      noise_j_next = 5'd0;
++    end else if (noise_j_raw > 10'sd16 || noise_rounded > 64'd131071) begin
+       noise_v_next = 17'd131071;
+       noise_j_next = 5'd16;
+     end else begin
