@@ -30,10 +30,21 @@ index 52edbb4..7a54f3b 100644
    logic        r9_valid;
    logic        r9_sat;
 diff --git a/rtl/mdet_seq.sv b/rtl/mdet_seq.sv
-index 87537c0..aae6c77 100644
+index 87537c0..88e597c 100644
 --- a/rtl/mdet_seq.sv
 +++ b/rtl/mdet_seq.sv
-@@ -266,7 +266,10 @@ module mdet_seq (
+@@ -215,6 +215,10 @@ module mdet_seq (
+   logic [13:0]       gain_q [4];
+   logic [3:0]        scale_have;
+   logic [3:0]        gain_have;
++  logic [3:0]        scale_want;
++  logic [3:0]        gain_want;
++  logic [3:0]        unit_want;
++  logic              scales_stored;
+   logic signed [7:0] filter_exp [4];
+   logic [31:0]       bcoef_q [6];
+ 
+@@ -266,7 +270,10 @@ module mdet_seq (
        noise_rounded = noise_rounded >> 1;
        noise_j_raw = noise_j_raw + 10'sd1;
      end
@@ -45,3 +56,106 @@ index 87537c0..aae6c77 100644
        noise_v_next = 17'd131071;
        noise_j_next = 5'd16;
      end else begin
+@@ -503,7 +510,14 @@ module mdet_seq (
+   // vector stream: one read every four cycles, products two cycles later
+   wire stream_issue = read_delay[1] || read_delay[2] || read_delay[3] || read_delay[4];
+ 
+-  wire scales_ready = (op == OP_BCOEF || stored) ? (&scale_have) : (&gain_have);
++  // gains and row scales that this block's FILTER and STORED words requested
++  logic      gains_from_q;
++  wire       q_start = (state == S_EXEC) && (op == OP_FILTER) && (tick == 8'd6);
++  wire       stored_start = (state == S_EXEC) && (op == OP_STORED) && stored;
++  wire [3:0] filter_rows = flag_a ? 4'(1 << stage) : 4'hf;
++  wire       gains_ready = (gain_want & ~gain_have) == 4'd0;
++  wire       scales_arrived = (scale_want & ~scale_have) == 4'd0;
++  wire       scales_ready = gains_ready && (scales_arrived || (op == OP_EQUALIZE && !scales_stored));
+ 
+   // block state machine
+   logic [3:0] drain;
+@@ -551,6 +565,24 @@ module mdet_seq (
+         gain_have[gain_tag] <= 1'b1;
+         gain_q[gain_tag] <= gain_in;
+       end
++      if (gain_valid && gains_from_q) begin
++        scale_have[gain_tag] <= 1'b0;
++      end
++
++      // a new request clears what arrived before it and is waited for again
++      if (q_start) begin
++        gain_want <= gain_want | filter_rows;
++        gain_have <= gain_have & ~filter_rows;
++        scale_want <= flag_c ? scale_want : (scale_want | filter_rows);
++        unit_want <= flag_c ? (unit_want | filter_rows) : (unit_want & ~filter_rows);
++        scales_loaded <= 1'b0;
++      end
++      if (stored_start) begin
++        scale_want <= 4'hf;
++        scale_have <= 4'h0;
++        scales_stored <= 1'b1;
++        scales_loaded <= 1'b0;
++      end
+ 
+       fetch_issue <= 1'b0;
+       fetch_pending <= fetch_issue;
+@@ -579,6 +611,10 @@ module mdet_seq (
+             stored <= 1'b0;
+             scale_have <= '0;
+             gain_have <= '0;
++            scale_want <= '0;
++            gain_want <= '0;
++            unit_want <= '0;
++            scales_stored <= 1'b0;
+             scales_loaded <= 1'b0;
+             cm_rd <= 1'b1;
+             unique case (blk_mode_in)
+@@ -724,17 +760,19 @@ module mdet_seq (
+           end
+         end
+         S_SCALES: begin
+-          if (mode == MODE_MRC) begin
+-            scale_load <= 1'b1;
++          if (scales_ready && unit_want == 4'd0) begin
++            scales_loaded <= 1'b1;
++            state <= S_EXEC;
++          end else if (scales_ready && !scale_valid) begin
++            // the unit scale goes to the rows of a FILTER with bit 10, one row a cycle, in cycles
++            // that no scale leaves the reciprocal unit
++            scale_load <= unit_want[scale_step[1:0]];
+             scale_row <= scale_step[1:0];
+             scale_step <= scale_step + 3'd1;
+             if (scale_step == 3'd3) begin
+               scales_loaded <= 1'b1;
+               state <= S_EXEC;
+             end
+-          end else if (scales_ready) begin
+-            scales_loaded <= 1'b1;
+-            state <= S_EXEC;
+           end
+         end
+         S_START: begin
+@@ -856,12 +894,9 @@ module mdet_seq (
+   logic       scale_feed;
+   logic [1:0] scale_feed_tag;
+   logic [13:0] scale_feed_gain;
+-  logic       gains_from_q;
+ 
+   wire [1:0] q_row = (op == OP_FILTER && flag_a) ? order_q[stage] : q_feed[1:0];
+   wire [1:0] q_tag = (op == OP_FILTER && flag_a) ? stage : q_feed[1:0];
+-  wire       q_start = (state == S_EXEC) && (op == OP_FILTER) && (tick == 8'd6);
+-  wire       stored_start = (state == S_EXEC) && (op == OP_STORED) && stored;
+ 
+   logic       other_valid;
+   logic [17:0] other_mant;
+@@ -946,9 +981,9 @@ module mdet_seq (
+   assign recip_tag = pivot_send ? 2'd0 : other_tag;
+ 
+   // row adder scales: loaded as they leave the reciprocal unit, or the unit
+-  // scale of MRC; a stored filter or a SIC build waits for all four, a fresh
+-  // linear build only for its gains because the scales then arrive before
+-  // the first row adder product
++  // scale of a FILTER with bit 10; BCOEF and an EQUALIZE after STORED wait for
++  // the requested scales, an EQUALIZE after a FILTER only for its gains because
++  // the scales then arrive before the first row adder product
+   wire [1:0] scale_index = scale_valid ? scale_tag : scale_step[1:0];
+   wire signed [4:0] scale_index_delta = scale_valid ? $signed(scale_delta_in) : 5'sd0;
+   // verilator lint_off UNUSEDSIGNAL
