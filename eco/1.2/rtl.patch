@@ -12,6 +12,21 @@ index 9c2b64b..b162972 100644
        return value[35] ? -16'sd32768 : 16'sd32767;
      end
      if (rounded < -17'sd32768) begin
+diff --git a/rtl/mdet_hin.sv b/rtl/mdet_hin.sv
+index 9f85292..f08abc1 100644
+--- a/rtl/mdet_hin.sv
++++ b/rtl/mdet_hin.sv
+@@ -149,8 +149,8 @@ module mdet_hin (
+     end
+   end
+ 
+-  // a complete matrix waits until every block that was complete before it on its index has read that
+-  // index, so a block is never detected with a matrix that arrived after it
++  // a complete matrix waits until every block on its index that was complete in the same cycle or
++  // before it has read that index, so a block is never detected with a matrix that arrived after it
+   logic       matrix_waiting;
+   logic [7:0] blocks_ahead;
+   logic [7:0] blocks_ahead_q;
 diff --git a/rtl/mdet_recip.sv b/rtl/mdet_recip.sv
 index 52edbb4..7a54f3b 100644
 --- a/rtl/mdet_recip.sv
@@ -159,3 +174,26 @@ index 87537c0..88e597c 100644
    wire [1:0] scale_index = scale_valid ? scale_tag : scale_step[1:0];
    wire signed [4:0] scale_index_delta = scale_valid ? $signed(scale_delta_in) : 5'sd0;
    // verilator lint_off UNUSEDSIGNAL
+diff --git a/rtl/mdet_yin.sv b/rtl/mdet_yin.sv
+index 36e2479..d65c61f 100644
+--- a/rtl/mdet_yin.sv
++++ b/rtl/mdet_yin.sv
+@@ -177,11 +177,17 @@ module mdet_yin (
+   assign blocks_stored = write_slot - head_slot;
+ 
+   // complete blocks that have not yet read their index and carry the index of the matrix input
++  // a block whose last beat was accepted but still waits in the input buffer behind a store read is
++  // complete too, so that the order with a matrix is that of the cycles in which the ports took them
+   logic [2:0] slot_offset [8];
++  logic       tail_waiting;
++
++  assign tail_waiting = in_block && !discard && head_valid && (head_last || (spare_valid && spare_last));
+ 
+   for (genvar s = 0; s < 8; s++) begin : g_match
+     assign slot_offset[s] = 3'(s) - head_slot[2:0];
+-    assign match_waiting[s] = {1'b0, slot_offset[s]} < blocks_stored && header_index[s] == match_index;
++    assign match_waiting[s] = ({1'b0, slot_offset[s]} < blocks_stored || (tail_waiting && write_slot[2:0] == 3'(s)))
++                              && header_index[s] == match_index;
+   end
+ 
+   // vector store, reads first
