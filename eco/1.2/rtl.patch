@@ -12,6 +12,19 @@ index 9c2b64b..b162972 100644
        return value[35] ? -16'sd32768 : 16'sd32767;
      end
      if (rounded < -17'sd32768) begin
+diff --git a/rtl/mdet_csr.sv b/rtl/mdet_csr.sv
+index 02ccc12..98fea73 100644
+--- a/rtl/mdet_csr.sv
++++ b/rtl/mdet_csr.sv
+@@ -87,7 +87,7 @@ module mdet_csr
+   assign register_access = state == IDLE && request && !memory_access && !rst;
+   assign register_write = register_access && cr_write;
+   assign register_read = register_access && !cr_write;
+-  assign memory_now = state == HOLD && request && seq_idle;
++  assign memory_now = state == HOLD && request && seq_idle && !rst;
+   assign memory_write = memory_now && cr_write;
+ 
+   // during a core reset every request is refused with an error, so the APB side never waits on a
 diff --git a/rtl/mdet_hin.sv b/rtl/mdet_hin.sv
 index 9f85292..f08abc1 100644
 --- a/rtl/mdet_hin.sv
