@@ -26,10 +26,29 @@ index 02ccc12..98fea73 100644
  
    // during a core reset every request is refused with an error, so the APB side never waits on a
 diff --git a/rtl/mdet_hin.sv b/rtl/mdet_hin.sv
-index 9f85292..f08abc1 100644
+index 9f85292..e8255a6 100644
 --- a/rtl/mdet_hin.sv
 +++ b/rtl/mdet_hin.sv
-@@ -149,8 +149,8 @@ module mdet_hin (
+@@ -2,6 +2,7 @@ module mdet_hin (
+   input  logic         clk,
+   input  logic         rst,
+   input  logic         test_en,
++  input  logic         port_enable,
+ 
+   input  logic [95:0]  h_axis_tdata,
+   input  logic [15:0]  h_axis_tuser,
+@@ -55,8 +56,8 @@ module mdet_hin (
+   logic [15:0] spare_user;
+   logic        spare_last;
+ 
+-  assign accept = h_axis_tvalid && ready_q;
+-  assign h_axis_tready = ready_q;
++  assign h_axis_tready = ready_q && port_enable;
++  assign accept = h_axis_tvalid && h_axis_tready;
+   assign head_load = !head_valid || pop;
+   assign head_valid_next = head_load ? (spare_valid || accept) : head_valid;
+   assign spare_valid_next = head_load ? 1'b0 : (spare_valid || accept);
+@@ -149,8 +150,8 @@ module mdet_hin (
      end
    end
  
@@ -40,6 +59,36 @@ index 9f85292..f08abc1 100644
    logic       matrix_waiting;
    logic [7:0] blocks_ahead;
    logic [7:0] blocks_ahead_q;
+diff --git a/rtl/mdet_lout.sv b/rtl/mdet_lout.sv
+index 8eea7a6..8548d00 100644
+--- a/rtl/mdet_lout.sv
++++ b/rtl/mdet_lout.sv
+@@ -1,6 +1,7 @@
+ module mdet_lout (
+   input  logic             clk,
+   input  logic             rst,
++  input  logic             port_enable,
+ 
+   output logic             lb_ready,
+   input  logic             lb_we,
+@@ -131,7 +132,7 @@ module mdet_lout (
+   logic        spare_put;
+   logic [2:0]  occupied;
+ 
+-  assign out_pop = out_valid && llr_axis_tready;
++  assign out_pop = llr_axis_tvalid && llr_axis_tready;
+   assign out_load = !out_valid || out_pop;
+   assign spare_take = out_load && spare_count != 2'd0;
+   assign spare_put = arrive && !(out_load && spare_count == 2'd0);
+@@ -177,7 +178,7 @@ module mdet_lout (
+   end
+ 
+   assign llr_axis_tdata = out_data;
+-  assign llr_axis_tvalid = out_valid;
++  assign llr_axis_tvalid = out_valid && port_enable;
+   assign llr_axis_tlast = out_valid && out_last;
+ 
+ endmodule
 diff --git a/rtl/mdet_recip.sv b/rtl/mdet_recip.sv
 index 52edbb4..7a54f3b 100644
 --- a/rtl/mdet_recip.sv
@@ -187,11 +236,85 @@ index 87537c0..88e597c 100644
    wire [1:0] scale_index = scale_valid ? scale_tag : scale_step[1:0];
    wire signed [4:0] scale_index_delta = scale_valid ? $signed(scale_delta_in) : 5'sd0;
    // verilator lint_off UNUSEDSIGNAL
+diff --git a/rtl/mdet_tile.sv b/rtl/mdet_tile.sv
+index b90b9e3..e512e6f 100644
+--- a/rtl/mdet_tile.sv
++++ b/rtl/mdet_tile.sv
+@@ -86,6 +86,15 @@ module mdet_tile #(
+ 
+   assign prst = !apb_release || (apb_reset_last && !apb_reset_before);
+ 
++  // apb answer
++  // each synchroniser output gates the handshake outputs of its domain, here and in the stream units,
++  // so that they fall in the first cycle of the internal reset and not an edge later with their registers
++  logic apb_pready_q;
++  logic apb_pslverr_q;
++
++  assign apb_pready = apb_pready_q && apb_release;
++  assign apb_pslverr = apb_pslverr_q && apb_release;
++
+   // core reset status in the apb domain, taken from a register of the core domain
+   logic core_in_reset;
+ 
+@@ -113,8 +122,8 @@ module mdet_tile #(
+     .apb_pwrite(apb_pwrite),
+     .apb_pwdata(apb_pwdata),
+     .apb_prdata(apb_prdata),
+-    .apb_pready(apb_pready),
+-    .apb_pslverr(apb_pslverr),
++    .apb_pready(apb_pready_q),
++    .apb_pslverr(apb_pslverr_q),
+     .core_in_reset(core_in_reset),
+     .cr_req(cr_req),
+     .cr_addr(cr_addr),
+@@ -226,6 +235,7 @@ module mdet_tile #(
+     .clk(clk),
+     .rst(rst),
+     .test_en(scan_en),
++    .port_enable(core_release),
+     .h_axis_tdata(h_axis_tdata),
+     .h_axis_tuser(h_axis_tuser),
+     .h_axis_tvalid(h_axis_tvalid),
+@@ -340,6 +350,7 @@ module mdet_tile #(
+     .clk(clk),
+     .rst(rst),
+     .test_en(scan_en),
++    .port_enable(core_release),
+     .y_axis_tdata(y_axis_tdata),
+     .y_axis_tuser(y_axis_tuser),
+     .y_axis_tvalid(y_axis_tvalid),
+@@ -711,6 +722,7 @@ module mdet_tile #(
+   mdet_lout u_lout (
+     .clk(clk),
+     .rst(rst),
++    .port_enable(core_release),
+     .lb_ready(lb_ready),
+     .lb_we(lb_we),
+     .lb_addr(lb_addr),
 diff --git a/rtl/mdet_yin.sv b/rtl/mdet_yin.sv
-index 36e2479..d65c61f 100644
+index 36e2479..eb92d73 100644
 --- a/rtl/mdet_yin.sv
 +++ b/rtl/mdet_yin.sv
-@@ -177,11 +177,17 @@ module mdet_yin (
+@@ -2,6 +2,7 @@ module mdet_yin (
+   input  logic        clk,
+   input  logic        rst,
+   input  logic        test_en,
++  input  logic        port_enable,
+ 
+   input  logic [95:0] y_axis_tdata,
+   input  logic [15:0] y_axis_tuser,
+@@ -48,8 +49,8 @@ module mdet_yin (
+   logic [15:0] spare_user;
+   logic        spare_last;
+ 
+-  assign accept = y_axis_tvalid && ready_q;
+-  assign y_axis_tready = ready_q;
++  assign y_axis_tready = ready_q && port_enable;
++  assign accept = y_axis_tvalid && y_axis_tready;
+   assign head_load = !head_valid || pop;
+   assign head_valid_next = head_load ? (spare_valid || accept) : head_valid;
+   assign spare_valid_next = head_load ? 1'b0 : (spare_valid || accept);
+@@ -177,11 +178,17 @@ module mdet_yin (
    assign blocks_stored = write_slot - head_slot;
  
    // complete blocks that have not yet read their index and carry the index of the matrix input
