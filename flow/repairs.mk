@@ -32,9 +32,16 @@ repairs: $(REPAIRS_SRC)/design.json
 repairs-picture: $(REPAIRS_SRC)/design.json
 	$(REPAIRS_MAKE) final-picture-small
 
-# The [frozen] table of 1.2 compares its layout with that of 1.1, which is built first.
-signoff-1.2: $(REPAIRS_SRC)/design.json
+# The [frozen] table of 1.2 compares its layout with that of 1.1, so both are built. With make -j 2
+# the two layouts are built side by side.
+.PHONY: frozen-start repairs-inputs
+frozen-start:
 	$(MAKE) vt-swap
+
+repairs-inputs: $(REPAIRS_SRC)/design.json
+	$(REPAIRS_MAKE) signoff-inputs
+
+signoff-1.2: frozen-start repairs-inputs
 	$(REPAIRS_MAKE) signoff-run SIGNOFF_CONFIG=signoff/$(DESIGN)_repairs.toml
 
 views-1.2: $(REPAIRS_SRC)/design.json
