@@ -72,9 +72,9 @@ synth: $(BUILD)/synth.v
 # layout stages, each from the database of the one before
 LAYOUT_INPUTS = flow/load.tcl flow/settings.tcl flow/bands.tcl flow/pin_constraints.tcl flow/gates.tcl flow/scan_trace.tcl constraints/func.sdc $(CELLLIST)/dont_use.txt
 
-# stage, script, input (database or netlist), settings that are not files
+# stage, script, input (database or netlist), settings that are not files, further input files
 define layout_stage
-$(eval $(call hash_file,$(1),flow/$(2).tcl $(LAYOUT_INPUTS) $(3),$(4)))
+$(eval $(call hash_file,$(1),flow/$(2).tcl $(LAYOUT_INPUTS) $(3) $(5),$(4)))
 $(BUILD)/$(1).odb: $(BUILD)/$(1).hash | $(BUILD)/logs
 	@echo "$(1): $(BUILD)/logs/$(1).log"
 	@$(if $(filter %.odb,$(3)),INPUT_DB=$(3),NETLIST=$(3)) OUTPUT_DB=$$@ OUTPUT_DEF=$(BUILD)/$(1).def \
@@ -86,11 +86,15 @@ endef
 
 $(eval $(call layout_stage,2_1_floorplan,floorplan,$(BUILD)/synth.v,$(CORE_SIZE)))
 $(eval $(call layout_stage,2_2_macro_place,macro_place,$(BUILD)/2_1_floorplan.odb))
-$(eval $(call layout_stage,2_3_pin_place,pin_place,$(BUILD)/2_2_macro_place.odb))
+# a later release may hold the pins of an earlier one (flow/repairs.mk)
+PIN_PLACE_SCRIPT ?= pin_place
+GLOBAL_PLACE_SCRIPT ?= global_place
+PIN_PLACE_FILES ?=
+$(eval $(call layout_stage,2_3_pin_place,$(PIN_PLACE_SCRIPT),$(BUILD)/2_2_macro_place.odb,,$(PIN_PLACE_FILES)))
 $(eval $(call layout_stage,2_4_taps,taps,$(BUILD)/2_3_pin_place.odb))
 $(eval $(call layout_stage,2_5_power_grid,power_grid,$(BUILD)/2_4_taps.odb))
 $(eval $(call layout_stage,3_1_scan_swap,scan_swap,$(BUILD)/2_5_power_grid.odb))
-$(eval $(call layout_stage,3_2_global_place,global_place,$(BUILD)/3_1_scan_swap.odb))
+$(eval $(call layout_stage,3_2_global_place,$(GLOBAL_PLACE_SCRIPT),$(BUILD)/3_1_scan_swap.odb))
 $(eval $(call layout_stage,3_3_scan_stitch,scan_stitch,$(BUILD)/3_2_global_place.odb))
 $(eval $(call layout_stage,3_4_detail_place,detail_place,$(BUILD)/3_3_scan_stitch.odb))
 

@@ -1,11 +1,15 @@
 # Release 1.2: the repairs of the RTL and its bench, kept as patches in eco/1.2 and applied to a copy of
 # rtl/, tb/ and design.json, so that rtl/ and tb/ stay those of releases 1.0 and 1.1. The repaired RTL is
-# laid out anew by the same stages in a build folder of its own, ending with the swap stage of 1.1.
+# laid out anew by the same stages in a build folder of its own, ending with the swap stage of 1.1. The
+# pins stay where release 1.1 has them (flow/pins_1.1.tcl, written by scripts/pin_positions.py from its
+# routed DEF), so the pin and global placement stages use scripts that hold them.
 REPAIRS = eco/1.2
 REPAIRS_PATCHES = $(sort $(wildcard $(REPAIRS)/*.patch))
 REPAIRS_BUILD = build/$(DESIGN)_1.2
 REPAIRS_SRC = $(REPAIRS_BUILD)/src
-REPAIRS_MAKE = $(MAKE) BUILD=$(REPAIRS_BUILD) DESIGN_JSON=$(REPAIRS_SRC)/design.json CHECK_RTL=$(REPAIRS_SRC)/rtl
+REPAIRS_VARS = DESIGN_JSON=$(REPAIRS_SRC)/design.json CHECK_RTL=$(REPAIRS_SRC)/rtl EARLY_CONFIG=signoff/$(DESIGN)_repairs.toml \
+    PIN_PLACE_SCRIPT=pin_place_held GLOBAL_PLACE_SCRIPT=global_place_held PIN_PLACE_FILES=flow/pins_1.1.tcl
+REPAIRS_MAKE = $(MAKE) BUILD=$(REPAIRS_BUILD) $(REPAIRS_VARS)
 
 .PHONY: repairs-src repairs repairs-picture signoff-1.2 views-1.2
 
@@ -46,3 +50,8 @@ signoff-1.2: frozen-start repairs-inputs
 
 views-1.2: $(REPAIRS_SRC)/design.json
 	$(REPAIRS_MAKE) views
+
+# the settings of 1.2 for a make of its own, such as CI's
+.PHONY: print-repairs-vars
+print-repairs-vars:
+	@echo '$(REPAIRS_VARS)'

@@ -80,7 +80,7 @@ layout_checks() {
 
 # the copy of release 1.2 comes first, since both groups read it
 src=build/mdet_tile_1.2/src
-repairs="DESIGN_JSON=$src/design.json CHECK_RTL=$src/rtl EARLY_CONFIG=signoff/mdet_tile_repairs.toml"
+repairs=$(make -s print-repairs-vars)
 step repairs-src 5 make repairs-src
 
 rtl_checks &
