@@ -212,7 +212,7 @@ Each of the 256 filter indices holds one 4x4 matrix in the channel memory and a 
 
 Every complete matrix sets the state to channel and inverts the generation bit, whatever the state was.
 
-Matrices and blocks on one index take effect in the order in which they are complete. A block that is complete in the vector store before a matrix for its index is complete is detected with what the index held before that matrix. The complete matrix therefore waits, with ``h_axis_tready`` low once the input buffer is full, until every such block has read the index. Blocks that are complete later, and blocks on other indices, do not hold it. A matrix behind a waiting one on ``h_axis`` waits too. While ``CTRL.RUN`` is 0 no block reads its index, so a matrix for an index with a stored block waits until ``RUN`` is set.
+Matrices and blocks on one index take effect in the order in which they are complete. A block is complete when its last beat is accepted. A block that is complete in the same cycle as, or before, a matrix for its index is detected with what the index held before that matrix. The complete matrix therefore waits, with ``h_axis_tready`` low once the input buffer is full, until every such block has read the index. Blocks that are complete later, and blocks on other indices, do not hold it. A matrix behind a waiting one on ``h_axis`` waits too. While ``CTRL.RUN`` is 0 no block reads its index, so a matrix for an index with a stored block waits until ``RUN`` is set.
 
 .. list-table:: What a block does, by its mode and the index's state when its build reads the index
    :header-rows: 1
@@ -246,7 +246,7 @@ Where requests meet
      - Outcome
    * - A matrix for index ``i`` is written after a linear MMSE block has read ``i`` for its build and before that block writes its filter back
      - The block is detected with the matrix it read. Its write-back is dropped, so the new matrix is kept, and ``ERR.WB_DROP`` is set. The next linear MMSE block on ``i`` builds from the new matrix. This holds for any number of matrices between the read and the write-back, including two, which restore the generation bit, because the index is marked as written at each of them.
-   * - A matrix for index ``i`` completes while blocks on ``i`` that were complete before it wait in the vector store
+   * - A matrix for index ``i`` completes while blocks on ``i`` that were complete in the same cycle as, or before, the matrix have not yet read ``i``
      - The matrix waits until each of those blocks has read ``i``, and they are detected with what ``i`` held before it. A filter that a linear MMSE block ahead of them writes back meanwhile is kept, and they use it.
    * - A matrix completes in the same cycle as the detector reads or writes the channel memory
      - The detector goes first. The matrix is written in a later cycle, and ``h_axis_tready`` stays low until it is.

@@ -67,7 +67,7 @@ Gram matrix
 
 For every ``i, j``, the accumulator sums ``conj(Hm(r, i)) Hm(r, j)`` over ``r`` exactly (integer products, exponent -22). For linear MMSE and MMSE-SIC the diagonal adds ``v << j``, the noise operand. MRC keeps only the diagonal and adds no noise. Each element is ``normalize(acc, -22)``.
 
-The noise operand is derived once per block from the ``N0`` register value ``n`` sampled at the block's start: with ``s = 2 + 2e`` and ``j = max(0, bitlength(n) - s - 17)``, ``v = round(n 2^(-s-j))`` (round half up, or a left shift when ``s + j < 0``). If ``v`` reaches 2^17 it is halved and ``j`` incremented. ``j > 16`` saturates the operand to ``(2^17 - 1, 16)``.
+The noise operand is derived once per block from the ``N0`` register value ``n`` sampled at the block's start: with ``s = 2 + 2e`` and ``j = max(0, bitlength(n) - s - 17)``, ``v = round(n 2^(-s-j))`` (round half up, or a left shift when ``s + j < 0``). If ``v`` reaches 2^17 it is halved and ``j`` incremented. ``j > 16`` saturates the operand to ``(2^17 - 1, 16)``. ``n = 0`` gives ``(0, 0)`` at every exponent.
 
 Pivot step
 ~~~~~~~~~~
@@ -109,9 +109,9 @@ With ``L_i`` the largest number of magnitude bits over row ``i`` of ``U``, the r
 Gains and row scales
 ~~~~~~~~~~~~~~~~~~~~
 
-For each row ``i`` (linear) or stage stream ``o_m`` (SIC), the diagonal element gives ``q = normalize(v a_ii, j - 22 + x_ii)`` taking only the real part. The reciprocal of ``q`` is ``(M, delta)``. The gain subtracts ``b = 1`` for MMSE and MMSE-SIC and ``b = 0`` for MRC: ``Z = M 2^(2 delta + 16) - b 2^31`` is the gain in units of 2^-31. ``Z <= 0`` gives gain 0. Otherwise ``x = bitlength(Z) - 29``. For ``x <= 0`` the gain is ``{0, Z >> 19}``, for ``x > 15`` it saturates to ``{15, 1023}``, and otherwise it is ``{x, Z >> (19 + x)}``, so ``m`` lies in 512 to 1023.
+For each row ``i`` (linear) or stage stream ``o_m`` (SIC), the diagonal element gives ``q = normalize(v a_ii, j - 22 + x_ii)`` taking only the real part. The reciprocal of ``q`` is ``(M, delta)``. The gain subtracts ``b = 1`` for MMSE and MMSE-SIC and ``b = 0`` for MRC: ``Z = M 2^(2 delta + 16) - b 2^31`` is the gain in units of 2^-31, with the product rounded down when ``2 delta + 16`` is negative. ``Z <= 0`` gives gain 0. Otherwise ``x = bitlength(Z) - 29``. For ``x <= 0`` the gain is ``{0, Z >> 19}``, for ``x > 15`` it saturates to ``{15, 1023}``, and otherwise it is ``{x, Z >> (19 + x)}``, so ``m`` lies in 512 to 1023.
 
-The row scale ``1/mu = 1 + 1/gain`` is derived from the 14-bit gain, so a stored filter and a fresh build give the same symbols. The reciprocal of the gain value ``m 2^(x - 12)`` is ``(M, delta)``, ``Z = M 2^(2 delta + 16) + 2^31``, ``delta_s = (bitlength(Z) - 32) / 2`` rounded down and ``M_s = Z >> (16 + 2 delta_s)``. A gain of zero gives ``(2^17 - 1, 7)``. MRC uses ``(2^15, 0)``.
+The row scale ``1/mu = 1 + 1/gain`` is derived from the 14-bit gain, so a stored filter and a fresh build give the same symbols. The reciprocal of the gain value ``m 2^(x - 12)`` is ``(M, delta)``, ``Z = M 2^(2 delta + 16) + 2^31``, ``delta_s = (bitlength(Z) - 32) / 2`` rounded down and ``M_s = Z >> (16 + 2 delta_s)``. A gain of zero gives ``(2^17 - 1, 7)``. A FILTER with bit 10 gives its rows the unit row scale ``(2^15, 0)`` instead, in every mode. The standard MRC program sets that bit.
 
 Row adders
 ~~~~~~~~~~
@@ -391,7 +391,7 @@ A word is 64 bits. Unused bits are zero.
    * - 9
      - GRAM: diagonal only; FILTER: gain with ``b = 1``
    * - 10
-     - FILTER: unit row scale, no scale from the gains
+     - FILTER: unit row scale on the word's rows, in every mode, and no scale from the gains
    * - 13:12
      - PIVOT index source: 1 the stream chosen at the current stage, any other value the index field
    * - 17:16
@@ -433,11 +433,11 @@ A word is 64 bits. Unused bits are zero.
    * - 5
      - BCOEF
      - 22
-     - the three columns ``Hm(:, o_l)`` through the row adders into ``b'``
+     - waits for the gains and row scales that the block's FILTER or STORED words started, then takes the three columns ``Hm(:, o_l)`` through the row adders into ``b'``
    * - 6
      - EQUALIZE
      - 128 per pass
-     - waits for the row scales and ``llr_ready``, pulses ``blk_start``, then streams the block's vectors
+     - waits for the gains and row scales that the block's FILTER or STORED words started, and for ``llr_ready``, pulses ``blk_start``, then streams the block's vectors. The row scales that a FILTER derives from its gains reach the row adders before the first product, so only its gains are waited for
    * - 7
      - WRITEBACK
      - 1
