@@ -78,7 +78,9 @@ def recip(x, exponent):
 
 def gain_format(mant, delta, bias):
     """(M, delta) minus bias (0 or 1) in the 14-bit gain format {x, m}."""
-    z = (mant << (2 * delta + 16)) - (bias << 31)
+    # below 2^17 when the shift is negative, so the floor leaves the gain at 0 as any rounding would
+    shift = 2 * delta + 16
+    z = (mant << shift if shift >= 0 else mant >> -shift) - (bias << 31)
     if z <= 0:
         return 0
     x = z.bit_length() - 29
