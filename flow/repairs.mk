@@ -1,5 +1,6 @@
 # Release 1.2: the repairs of the RTL and its bench, kept as patches in eco/1.2 and applied to a copy of
-# rtl/, tb/ and design.json, so that rtl/ and tb/ stay those of releases 1.0 and 1.1. The repaired RTL is
+# rtl/, tb/, tests/, model/ and design.json, so that the RTL, the bench and its cases stay those of
+# releases 1.0 and 1.1. The bench of the copy reads its own cases (+cases). The repaired RTL is
 # laid out anew by the same stages in a build folder of its own, ending with the swap stage of 1.1. The
 # pins stay where release 1.1 has them (flow/pins_1.1.tcl, written by scripts/pin_positions.py from its
 # routed DEF), so the pin and global placement stages use scripts that hold them.
@@ -13,18 +14,19 @@ REPAIRS_MAKE = $(MAKE) BUILD=$(REPAIRS_BUILD) $(REPAIRS_VARS)
 
 .PHONY: repairs-src repairs repairs-picture signoff-1.2 views-1.2
 
-# the copy, whose design description names its own RTL and bench and keeps the cases, specification
-# and model of the project
-$(REPAIRS_SRC)/design.json: $(REPAIRS_PATCHES) design.json $(wildcard rtl/*.sv tb/*)
-	@rm -rf $(REPAIRS_SRC) && mkdir -p $(REPAIRS_SRC)
-	@cp -r design.json rtl tb $(REPAIRS_SRC)/
+# the copy, whose design description names its own RTL, bench and cases
+$(REPAIRS_SRC)/design.json: $(REPAIRS_PATCHES) design.json $(wildcard rtl/*.sv tb/* tests/gen_cases.py tests/cases/* model/*.py)
+	@rm -rf $(REPAIRS_SRC) && mkdir -p $(REPAIRS_SRC)/tests
+	@cp -r design.json rtl tb model $(REPAIRS_SRC)/
+	@cp -r tests/gen_cases.py tests/cases $(REPAIRS_SRC)/tests/
 	@for patch in $(REPAIRS_PATCHES); do \
 	    patch -d $(REPAIRS_SRC) -p1 --forward --no-backup-if-mismatch --quiet < $$patch \
 	        || { echo "FAIL $$patch does not apply"; rm -f $@; exit 1; }; \
 	done
 	@$(PYTHON_EXE) -c 'import json, sys; src = sys.argv[1]; path = src + "/design.json"; design = json.load(open(path)); \
-	    move = lambda names: [src + "/" + name if name.startswith(("rtl/", "tb/")) else name for name in names]; \
-	    design["files"] = move(design["files"]); design["bench"]["files"] = move(design["bench"]["files"]); \
+	    move = lambda names: [src + "/" + name if name.startswith(("rtl/", "tb/", "tests/")) else name for name in names]; \
+	    bench = design["bench"]; design["files"] = move(design["files"]); bench["files"] = move(bench["files"]); \
+	    bench["data"] = move(bench["data"]); bench["plusargs"] = [run + " +cases=" + src + "/tests/cases/" for run in bench["plusargs"]]; \
 	    json.dump(design, open(path, "w"), indent=2)' $(REPAIRS_SRC)
 	@echo "repairs: $(REPAIRS_SRC) from $(REPAIRS_PATCHES)"
 repairs-src: $(REPAIRS_SRC)/design.json
