@@ -57,3 +57,24 @@ views-1.2: $(REPAIRS_SRC)/design.json
 .PHONY: print-repairs-vars
 print-repairs-vars:
 	@echo '$(REPAIRS_VARS)'
+
+# The bench of 1.2 must fail on the RTL of 1.1, in each run that holds a test of the repairs.
+REPAIRS_BAD = $(REPAIRS_BUILD)/bench_on_1.1
+REPAIRS_BAD_RUNS = mrc exponents registers requests resets
+.PHONY: check-repairs-bench-bad
+check-repairs-bench-bad: $(REPAIRS_SRC)/design.json
+	@rm -rf $(REPAIRS_BAD) && mkdir -p $(REPAIRS_BAD)
+	@cp -r rtl $(REPAIRS_SRC)/tb $(REPAIRS_SRC)/tests $(REPAIRS_BAD)/
+	@sed 's#$(REPAIRS_SRC)/#$(REPAIRS_BAD)/#g' $(REPAIRS_SRC)/design.json > $(REPAIRS_BAD)/design.json
+	@signoff run signoff/$(DESIGN)_repairs.toml -D src=$(REPAIRS_BAD) -j 4 --only design,bench \
+	    --out $(REPAIRS_BAD)/signoff > $(REPAIRS_BAD)/signoff.log 2>&1; \
+	if ! grep -q '^FAIL  *bench ' $(REPAIRS_BAD)/signoff.log; then \
+	    cat $(REPAIRS_BAD)/signoff.log; echo "FAIL $@: the bench of 1.2 did not fail on the RTL of 1.1"; exit 1; \
+	fi; \
+	for run in $(REPAIRS_BAD_RUNS); do \
+	    if grep -qE "fail run/test=$$run(,[^:]*)?: BENCH FAIL" $(REPAIRS_BAD)/signoff.log; then \
+	        echo "ok   $@: run $$run fails on the RTL of 1.1"; \
+	    else \
+	        grep -E '^(PASS|FAIL|ERROR) |fail run/' $(REPAIRS_BAD)/signoff.log; echo "FAIL $@: run $$run passed on the RTL of 1.1"; exit 1; \
+	    fi; \
+	done

@@ -55,6 +55,7 @@ rtl_checks() {
   local make="make BUILD=$build/rtl THREADS=8 $repairs"
   step --verdict "SIGNOFF PARTIAL" function 90 \
     signoff run signoff/mdet_tile_repairs.toml --only lock,design,bench,mutants --out $build/function
+  step bench-bad 30 make check-repairs-bench-bad
   step --verdict "SIGNOFF PARTIAL" bench-1.1 30 \
     signoff run signoff/mdet_tile_leakage.toml --only lock,design,bench --out $build/bench-1.1
   step configs 5 sh -c 'for config in mdet_tile mdet_tile_leakage mdet_tile_repairs; do

@@ -2,7 +2,11 @@
 # laid out anew and swapped to slower flavours as in 1.1. Same locked limits, modes, macros, power
 # sources and crossings as releases 1.0 and 1.1.
 include = ["signoff/mdet_tile.limits.toml", "signoff/mdet_tile.shared.toml"]
-design = "build/mdet_tile_1.2/src/design.json"
+design = "$src/design.json"
+
+# the copy that make repairs-src writes; make check-repairs-bench-bad names another
+[vars]
+src = "build/mdet_tile_1.2/src"
 
 [files]
 synth = "build/mdet_tile_1.2/synth.v"
