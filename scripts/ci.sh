@@ -48,23 +48,27 @@ step() {
   fi
 }
 
-# The two groups use build folders of their own, so that no target is made by both at once. Both check
+# The groups use build folders of their own, so that no target is made by two at once. Both check
 # release 1.2, whose RTL and bench are the patched copy that make repairs-src writes; the released bench
 # of 1.1 is run on its own RTL too.
 rtl_checks() {
   local make="make BUILD=$build/rtl THREADS=8 $repairs"
   step --verdict "SIGNOFF PARTIAL" function 90 \
     signoff run signoff/mdet_tile_repairs.toml --only lock,design,bench,mutants --out $build/function
-  step bench-bad 30 make check-repairs-bench-bad
-  step --verdict "SIGNOFF PARTIAL" bench-1.1 30 \
-    signoff run signoff/mdet_tile_leakage.toml --only lock,design,bench --out $build/bench-1.1
   step configs 5 sh -c 'for config in mdet_tile mdet_tile_leakage mdet_tile_repairs; do
     signoff validate signoff/$config.toml || exit 1; done'
-  step units 30 env DESIGN_JSON=build/mdet_tile_1.2/src/design.json tb/run_units.sh $build/units
+  step units 30 env DESIGN_JSON=$src/design.json tb/run_units.sh $build/units
   step cells 10 $make check-cells
   step vt-pairs 5 $make check-vt-pairs-cases
   step reset-x 20 $make reset-x
   step reset-x-bad 20 $make reset-x-bad
+}
+
+# the bench of 1.2 on the RTL of 1.1, and the released bench on its own RTL
+bench_checks() {
+  step bench-bad 30 make check-repairs-bench-bad
+  step --verdict "SIGNOFF PARTIAL" bench-1.1 30 \
+    signoff run signoff/mdet_tile_leakage.toml --only lock,design,bench --out $build/bench-1.1
 }
 
 layout_checks() {
@@ -79,12 +83,13 @@ layout_checks() {
   step scan-flush-bad 30 $make scan-flush-bad
 }
 
-# the copy of release 1.2 comes first, since both groups read it
+# the copy of release 1.2 comes first, since every group reads it
 src=build/mdet_tile_1.2/src
 repairs=$(make -s print-repairs-vars)
 step repairs-src 5 make repairs-src
 
 rtl_checks &
+bench_checks &
 layout_checks
 wait
 
