@@ -92,8 +92,8 @@ A second reading of the plan against the requirements worked six cases of reques
    * - R14
      - Index 5 holds ``H0``, and a block measured under it waits in the vector store behind seven others. ``H1`` for index 5 arrives and is written at once, so the waiting block is detected with ``H1``, without a flag. Nothing at the ports tells the estimator when a block has read its index.
      - high
-     - A complete matrix waits, with ``h_axis_tready`` low once its buffer is full, until every block that was complete before it on its index has read that index. Blocks and matrices on one index take effect in the order in which they are complete.
-     - ``+test=requests`` (its ``order`` part), which fails on the RTL before the fix
+     - A complete matrix waits, with ``h_axis_tready`` low once its buffer is full, until every block that was complete in the same cycle or before it on its index has read that index. Blocks and matrices on one index take effect in the order in which their last beats are accepted. Release 1.2 extends the wait to a block whose last beat still waits in the vector input buffer.
+     - ``+test=requests`` (its ``order`` part, and in 1.2 its ``overtake`` part), each of which fails on the RTL before its fix
    * - R15
      - Two matrices for one index arrive during a linear MMSE build on it. The generation bit flips twice and matches the value that the build read, so the filter from the oldest matrix is written back over the newest.
      - high
