@@ -506,3 +506,143 @@ Each row is a run that reached a stage and decided something. Setup figures are 
      - \-
      - \-
      - 13-leakage.rst
+   * - ``ci-15``
+     - b3ed895, fresh clone, empty HOME
+     - ``.ci/run``: 15 of 15 steps pass, 9 minutes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 13-leakage.rst
+   * - ``so-doc``
+     - 2936ad4
+     - ``signoff run signoff/mdet_tile_leakage.toml --only lock,design`` on the documents of 1.1.1: both pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``ci-16``
+     - 848f9eb, fresh clone, empty HOME
+     - ``.ci/run``: 15 of 15 steps pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``trial-a``
+     - RTL of 1.1 with the seven repairs in place, flow of 1.1
+     - ``make eco``: the repaired RTL laid out by the stages of 1.0
+     - +11.6 (ECO stage)
+     - 0
+     - +10.0 FF
+     - \-
+     - 0 router
+     - \-
+     - 14-repairs.rst
+   * - ``r12-dev-1``
+     - 150eaa6
+     - ``make repairs``, pins placed again by the stages of 1.0
+     - +10.0 (swap stage)
+     - 0
+     - \-
+     - \-
+     - 0 router
+     - \-
+     - 14-repairs.rst
+   * - ``so-r12-dev1``
+     - build of ``r12-dev-1``
+     - sign-off without the function checks: 21 checks pass; ``frozen`` fails on 385 moved pins
+     - +12.6
+     - 0
+     - +9.3 FF
+     - \-
+     - 0 outside the stock list (88 windows); LVS passes
+     - 14,365
+     - 14-repairs.rst
+   * - ``r12-dev-2``
+     - 69f6143
+     - ``make repairs`` with the pins of 1.1 held
+     - +10.0 (swap stage)
+     - 0
+     - +9.3 FF
+     - \-
+     - 0 router
+     - \-
+     - 14-repairs.rst
+   * - ``so-r12-dev2``
+     - build of ``r12-dev-2``
+     - ``--only frozen,slack``: both pass
+     - +9.7
+     - 0
+     - +9.5 FF
+     - \-
+     - \-
+     - \-
+     - 14-repairs.rst
+   * - ``so-r12-func1``
+     - copy of 91c611e
+     - lock, design, bench, coverage pass; mutants 24 of 30 (open, ``tool:`` row)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 14-repairs.rst
+   * - ``bench-bad-2``
+     - 91c611e
+     - ``make check-repairs-bench-bad``: the five runs fail on the RTL of 1.1, as they must
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 14-repairs.rst
+   * - ``ci-17``
+     - 949d461, fresh clone, empty HOME
+     - ``.ci/run``: 18 of 18 steps pass, 30 minutes on a loaded machine
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 14-repairs.rst
+   * - ``v1.2-signoff``
+     - 91c611e, fresh clone, empty build
+     - ``make -j 2 signoff``: ``SIGNOFF FAIL``, 28 checks pass, ``mutants`` fails (not yet listed at that commit); own checks pass
+     - +9.7
+     - 0
+     - +9.5 FF
+     - 4,373 tracks (global route)
+     - 0 outside the stock list (88 windows); LVS passes
+     - 14,408
+     - 14-repairs.rst
+   * - ``drc-12-s1`` to ``drc-12-s10``
+     - 91c611e, build of ``v1.2-signoff``
+     - DRC draws of seeds 1 to 10 on the 1.2 layout
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 outside the stock list in each; 303 of 440 windows with seed 0
+     - \-
+     - 14-repairs.rst
+   * - ``views-12-1``, ``views-11-m3``
+     - build of ``r12-dev-2``; a build of 1.1
+     - views of 1.2 and 1.1 and the read-backs of 1.2: all pass but the FF setup read-back of the mission-mode SDC
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 14-repairs.rst

@@ -29,3 +29,18 @@ mdet_tile_leakage,setup_slack_ns,0.0098
 mdet_tile_leakage,synth_cells,91414
 mdet_tile_leakage,timed_endpoints,50134
 mdet_tile_leakage,wire_length_um,812984
+mdet_tile_repairs,bench_mmse_block_cycles,255
+mdet_tile_repairs,bench_pivot_cycles,17
+mdet_tile_repairs,cell_area_um2,14407.9
+mdet_tile_repairs,core_area_um2,39521.8
+mdet_tile_repairs,die_area_um2,40600.3
+mdet_tile_repairs,excepted_endpoints,444
+mdet_tile_repairs,exceptions,12
+mdet_tile_repairs,hold_slack_ns,0.009513
+mdet_tile_repairs,max_delays_ns,11.25
+mdet_tile_repairs,period_ns,1.25
+mdet_tile_repairs,power_mw,60.6687
+mdet_tile_repairs,setup_slack_ns,0.009728
+mdet_tile_repairs,synth_cells,95208
+mdet_tile_repairs,timed_endpoints,50186
+mdet_tile_repairs,wire_length_um,818053
