@@ -646,3 +646,13 @@ Each row is a run that reached a stage and decided something. Setup figures are 
      - \-
      - \-
      - 14-repairs.rst
+   * - ``ci-18``
+     - df6d2fa, fresh clone, empty HOME
+     - ``.ci/run``: 18 of 18 steps pass, 18 minutes with the benches on the RTL of 1.1 in a group of their own
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 14-repairs.rst
