@@ -106,6 +106,25 @@ Release run
      - ``make views-1.2`` and ``make check-views`` (with ``-k``) on the build of ``r12-dev-2``, beside ``views-11-m3``, ``make views`` on a build of 1.1 equal to that of ``v1.1-head-m2``
      - every view written; the LEF equals that of 1.1 byte for byte, the four SDCs differ in the clock arrivals; every read-back passes but that of the mission-mode SDC at FF, whose worst setup slack is 343.1 ps against the swap stage's 329.9 ps (+13.2 ps, tolerance 5.0 ps), on a scan input of an APB read-data register; sign-off reads 337.6 ps. The view netlist holds 2,422 SLVT of 107,085 logic instances and 0 off the list
 
+Lines of the sign-off report of ``v1.2-signoff``::
+
+   PASS  frozen       4 of 4 items passed, 316 s
+   PASS  equiv        6 of 6 items passed, 768 s
+   PASS  lvs          7 of 7 items passed, 2332 s
+   PASS  bench        15 of 15 items passed, 3594 s
+   PASS  slack        36 of 36 items passed, 3837 s
+   PASS  coverage     3 of 3 items passed, 4340 s
+   PASS  power        4 of 4 items passed, 5103 s
+   PASS  clocks       16 of 16 items passed, 5198 s
+   PASS  ir           2 of 2 items passed, 5325 s
+   PASS  gatesim      22 of 22 items passed, 5921 s
+   PASS  drc          3 of 3 items passed, 6170 s
+   FAIL  mutants      1 of 2 items passed, 6418 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+           note: survivors were not tried for differences that no output uses: the design is too large
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF FAIL mdet_tile_repairs (not signed off): 28 passed; failed: mutants; not applicable: antenna, rebuilt, levels, faults, record
+
 .. list-table:: 1.1 against 1.2 (``v1.1-signoff`` and ``v1.2-signoff``)
    :header-rows: 1
 
