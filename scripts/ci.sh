@@ -48,9 +48,9 @@ step() {
   fi
 }
 
-# The groups use build folders of their own, so that no target is made by two at once. Both check
-# release 1.2, whose RTL and bench are the patched copy that make repairs-src writes; the released bench
-# of 1.1 is run on its own RTL too.
+# The groups use build folders of their own, so that no target is made by two at once. The RTL and
+# layout groups check release 1.2, whose RTL and bench are the patched copy that make repairs-src
+# writes, and the bench group runs the benches of 1.2 and 1.1 on the RTL of 1.1.
 rtl_checks() {
   local make="make BUILD=$build/rtl THREADS=8 $repairs"
   step --verdict "SIGNOFF PARTIAL" function 90 \
