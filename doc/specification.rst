@@ -562,7 +562,7 @@ Programs and the configuration memory image
 Ports of ``mdet_seq``
 ~~~~~~~~~~~~~~~~~~~~~
 
-The ports toward ``u_csr``, ``u_hin``, ``u_yin`` and ``u_llr`` are those of the internal contract, with ``blk_mode_in``, ``blk_mod_in`` and ``llr_shift_in`` for the inputs that share a name with an output. The sequencer drives every array control of the table above, the reciprocal inputs (``recip_valid``, ``recip_mant``, ``recip_exp``, ``recip_mode``, ``recip_tag``), and ``array_enable``, which stays high during a block and 15 cycles after it. It takes ``filter_top``, ``pivot_mant``, ``pivot_exp``, ``pivot_leave``, ``pivot_done``, ``diag_*``, ``q_*``, ``ra_valid``, ``sym_data`` and ``filter_word`` from the array, and ``out_valid``, ``out_sat``, the gain and the row scale from the reciprocal unit. The pivot goes from the array to the reciprocal's input register without a register in the sequencer.
+The ports toward ``u_csr``, ``u_hin``, ``u_yin`` and ``u_llr`` are those of the internal contract, with ``blk_mode_in``, ``blk_mod_in`` and ``llr_shift_in`` for the inputs that share a name with an output. The sequencer drives every array control of the table above, the reciprocal inputs (``recip_valid``, ``recip_mant``, ``recip_exp``, ``recip_mode``, ``recip_tag``), and ``array_enable``, which stays high during a block and 15 cycles after it. It takes ``filter_top``, ``pivot_mant``, ``pivot_exp``, ``pivot_leave``, ``pivot_done``, ``diag_*``, ``q_*``, ``ra_valid``, ``sym_data`` and ``filter_word`` from the array, and ``out_valid``, ``out_sat``, the gain and the row scale from the reciprocal unit. The pivot goes from the array to the reciprocal's input register without a register in the sequencer. It has the reciprocal unit's input to itself in cycles 1 to 3 of its pivot step (see the schedule below): a gain or row-scale request of a FILTER or STORED word that falls due then waits and goes in after cycle 3, so that none is lost and the result on the scalar bus in cycles 10 to 12 is the pivot's.
 
 Per-block outputs to the LLR unit change only at ``blk_start``. ``order`` is ``8'b11_10_01_00`` for the linear modes, ``gains`` holds the gain of row (linear) or stage (SIC) ``s`` at bits ``14s+13 : 14s``, and ``bcoef`` holds ``b'(1,0)``, ``b'(2,0)``, ``b'(2,1)``, ``b'(3,0)``, ``b'(3,1)``, ``b'(3,2)`` in slots 0 to 5.
 
