@@ -161,14 +161,14 @@ report-cells-final: $(LAST).def $(CELLLIST)/approved.txt
 # The whole sign-off from a clean build: the layout to GDS, the sign-off command, and the project's own
 # checks on the routed tile. Every part runs even after a failure, and any failure fails the target.
 # SIGNOFF_FLAGS passes options to the sign-off command, such as --record. make signoff signs off the
-# latest release, 1.2 (flow/repairs.mk). make signoff-1.1 signs off release 1.1 (the swap stage, with
-# its own configuration and the LEF check of its pairs), and make signoff-1.0 release 1.0 (the ECO
-# stage), as they were released.
+# latest release, 1.3 (flow/feed.mk), and make signoff-1.2 release 1.2 (flow/repairs.mk). make
+# signoff-1.1 signs off release 1.1 (the swap stage, with its own configuration and the LEF check of its
+# pairs), and make signoff-1.0 release 1.0 (the ECO stage), as they were released.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIG ?= signoff/$(DESIGN)_leakage.toml
 SIGNOFF_EXTRA ?= check-vt-pairs
 .PHONY: signoff-run signoff-1.1 signoff-1.0
-signoff: signoff-1.2
+signoff: signoff-1.3
 
 signoff-run: signoff-inputs
 	@status=0; \
@@ -193,3 +193,4 @@ include tools/equiv.mk
 include flow/back_end.mk
 include flow/vt_swap.mk
 include flow/repairs.mk
+include flow/feed.mk

@@ -14,21 +14,25 @@ REPAIRS_MAKE = $(MAKE) BUILD=$(REPAIRS_BUILD) $(REPAIRS_VARS)
 
 .PHONY: repairs-src repairs repairs-picture signoff-1.2 views-1.2
 
-# the copy, whose design description names its own RTL, bench and cases
-$(REPAIRS_SRC)/design.json: $(REPAIRS_PATCHES) design.json $(wildcard rtl/*.sv tb/* tests/gen_cases.py tests/cases/* model/*.py)
-	@rm -rf $(REPAIRS_SRC) && mkdir -p $(REPAIRS_SRC)/tests
-	@cp -r design.json rtl tb model $(REPAIRS_SRC)/
-	@cp -r tests/gen_cases.py tests/cases $(REPAIRS_SRC)/tests/
-	@for patch in $(REPAIRS_PATCHES); do \
-	    patch -d $(REPAIRS_SRC) -p1 --forward --no-backup-if-mismatch --quiet < $$patch \
-	        || { echo "FAIL $$patch does not apply"; rm -f $@; exit 1; }; \
+# A release's copy: folder, patches in the order applied. Its design description names its own RTL,
+# bench and cases.
+define release_src
+$(1)/design.json: $(2) design.json $$(wildcard rtl/*.sv tb/* tests/gen_cases.py tests/cases/* model/*.py)
+	@rm -rf $(1) && mkdir -p $(1)/tests
+	@cp -r design.json rtl tb model $(1)/
+	@cp -r tests/gen_cases.py tests/cases $(1)/tests/
+	@for patch in $(2); do \
+	    patch -d $(1) -p1 --forward --no-backup-if-mismatch --quiet < $$$$patch \
+	        || { echo "FAIL $$$$patch does not apply"; rm -f $$@; exit 1; }; \
 	done
-	@$(PYTHON_EXE) -c 'import json, sys; src = sys.argv[1]; path = src + "/design.json"; design = json.load(open(path)); \
+	@$$(PYTHON_EXE) -c 'import json, sys; src = sys.argv[1]; path = src + "/design.json"; design = json.load(open(path)); \
 	    move = lambda names: [src + "/" + name if name.startswith(("rtl/", "tb/", "tests/")) else name for name in names]; \
 	    bench = design["bench"]; design["files"] = move(design["files"]); bench["files"] = move(bench["files"]); \
 	    bench["data"] = move(bench["data"]); bench["plusargs"] = [run + " +cases=" + src + "/tests/cases/" for run in bench["plusargs"]]; \
-	    json.dump(design, open(path, "w"), indent=2)' $(REPAIRS_SRC)
-	@echo "repairs: $(REPAIRS_SRC) from $(REPAIRS_PATCHES)"
+	    json.dump(design, open(path, "w"), indent=2)' $(1)
+	@echo "copy: $(1) from $(2)"
+endef
+$(eval $(call release_src,$(REPAIRS_SRC),$(REPAIRS_PATCHES)))
 repairs-src: $(REPAIRS_SRC)/design.json
 
 # the layout of 1.2 to the swap stage and its GDS

@@ -1,7 +1,8 @@
 # The tile's modes, macros, power sources, crossings and listed cases, shared by the configurations of
-# release 1.0 (mdet_tile.toml), of the leakage ECO of release 1.1 (mdet_tile_leakage.toml) and of the
-# repairs of release 1.2 (mdet_tile_repairs.toml). Each of them includes this file and the
-# specification's locked limits, and names its own design description and files.
+# release 1.0 (mdet_tile.toml), of the leakage ECO of release 1.1 (mdet_tile_leakage.toml), of the
+# repairs of release 1.2 (mdet_tile_repairs.toml) and of the sequencer mend of release 1.3
+# (mdet_tile_feed.toml). Each of them includes this file and the specification's locked limits, and
+# names its own design description and files.
 
 [[mode]]
 name = "func"
