@@ -49,13 +49,14 @@ step() {
 }
 
 # The groups use build folders of their own, so that no target is made by two at once. The RTL and
-# layout groups check release 1.2, whose RTL and bench are the patched copy that make repairs-src
-# writes, and the bench group runs the benches of 1.2 and 1.1 on the RTL of 1.1.
+# layout groups check release 1.3, whose RTL and bench are the patched copy that make feed-src writes.
+# The bench group runs the bench of 1.3 on the RTL of 1.2, that of 1.2 on the RTL of 1.1, and the
+# released benches of 1.2 and 1.1 on their own RTL.
 rtl_checks() {
-  local make="make BUILD=$build/rtl THREADS=8 $repairs"
+  local make="make BUILD=$build/rtl THREADS=8 $feed"
   step --verdict "SIGNOFF PARTIAL" function 90 \
-    signoff run signoff/mdet_tile_repairs.toml --only lock,design,bench,mutants --out $build/function
-  step configs 5 sh -c 'for config in mdet_tile mdet_tile_leakage mdet_tile_repairs; do
+    signoff run signoff/mdet_tile_feed.toml --only lock,design,bench,mutants --out $build/function
+  step configs 5 sh -c 'for config in mdet_tile mdet_tile_leakage mdet_tile_repairs mdet_tile_feed; do
     signoff validate signoff/$config.toml || exit 1; done'
   step units 30 env DESIGN_JSON=$src/design.json tb/run_units.sh $build/units
   step cells 10 $make check-cells
@@ -64,15 +65,18 @@ rtl_checks() {
   step reset-x-bad 20 $make reset-x-bad
 }
 
-# the bench of 1.2 on the RTL of 1.1, and the released bench on its own RTL
+# the bench of each release on the RTL of the one before, and the released benches on their own RTL
 bench_checks() {
-  step bench-bad 30 make check-repairs-bench-bad
+  step bench-bad-1.3 30 make check-feed-bench-bad
+  step bench-bad-1.2 30 make check-repairs-bench-bad
+  step --verdict "SIGNOFF PARTIAL" bench-1.2 30 \
+    signoff run signoff/mdet_tile_repairs.toml --only lock,design,bench --out $build/bench-1.2
   step --verdict "SIGNOFF PARTIAL" bench-1.1 30 \
     signoff run signoff/mdet_tile_leakage.toml --only lock,design,bench --out $build/bench-1.1
 }
 
 layout_checks() {
-  local make="make BUILD=$build/layout THREADS=8 $repairs"
+  local make="make BUILD=$build/layout THREADS=8 $feed"
   step place 60 $make place picture
   step gates 20 $make check-gates
   step floorplan 20 $make check-floorplan
@@ -83,10 +87,10 @@ layout_checks() {
   step scan-flush-bad 30 $make scan-flush-bad
 }
 
-# the copy of release 1.2 comes first, since every group reads it
-src=build/mdet_tile_1.2/src
-repairs=$(make -s print-repairs-vars)
-step repairs-src 5 make repairs-src
+# the copies of releases 1.2 and 1.3 come first, since every group reads them
+src=build/mdet_tile_1.3/src
+feed=$(make -s print-feed-vars)
+step copies 5 make repairs-src feed-src
 
 rtl_checks &
 bench_checks &
