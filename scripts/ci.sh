@@ -50,8 +50,8 @@ step() {
 
 # The groups use build folders of their own, so that no target is made by two at once. The RTL and
 # layout groups check release 1.3, whose RTL and bench are the patched copy that make feed-src writes.
-# The bench group runs the bench of 1.3 on the RTL of 1.2, that of 1.2 on the RTL of 1.1, and the
-# released benches of 1.2 and 1.1 on their own RTL.
+# The two bench groups run the bench of 1.3 on the RTL of 1.2 and that of 1.2 on the RTL of 1.1, and
+# the released benches of 1.2 and 1.1 on their own RTL.
 rtl_checks() {
   local make="make BUILD=$build/rtl THREADS=8 $feed"
   step --verdict "SIGNOFF PARTIAL" function 90 \
@@ -65,10 +65,14 @@ rtl_checks() {
   step reset-x-bad 20 $make reset-x-bad
 }
 
-# the bench of each release on the RTL of the one before, and the released benches on their own RTL
-bench_checks() {
+# the bench of each release on the RTL of the one before
+bench_bad_checks() {
   step bench-bad-1.3 30 make check-feed-bench-bad
   step bench-bad-1.2 30 make check-repairs-bench-bad
+}
+
+# the released benches of 1.2 and 1.1 on their own RTL
+bench_checks() {
   step --verdict "SIGNOFF PARTIAL" bench-1.2 30 \
     signoff run signoff/mdet_tile_repairs.toml --only lock,design,bench --out $build/bench-1.2
   step --verdict "SIGNOFF PARTIAL" bench-1.1 30 \
@@ -93,6 +97,7 @@ feed=$(make -s print-feed-vars)
 step copies 5 make repairs-src feed-src
 
 rtl_checks &
+bench_bad_checks &
 bench_checks &
 layout_checks
 wait
