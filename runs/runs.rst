@@ -656,3 +656,113 @@ Each row is a run that reached a stage and decided something. Setup figures are 
      - \-
      - \-
      - 14-repairs.rst
+   * - ``feed-sim-1``
+     - copy of the RTL and bench of 1.2, and the mended RTL
+     - the simulator: ``program_words`` fails on 1.2 and passes on 1.3; ``workload``, ``registers``, ``requests``, ``resets`` and ``sic`` pass on 1.3
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 15-feed.rst
+   * - ``r12-m4``
+     - the flow and patches of 1.2, as at e82a4d6
+     - ``make repairs`` on that machine: the figures of ``r12-dev-2``
+     - +10.0 (swap stage)
+     - 0
+     - +9.3 FF
+     - \-
+     - 0 router
+     - \-
+     - 15-feed.rst
+   * - ``r13-dev-1``
+     - 22a5632
+     - ``make feed``: the layout of 1.3 to the swap stage
+     - +10.0 (swap stage)
+     - 0
+     - +9.0 FF
+     - 760 tracks (global route)
+     - 0 router
+     - \-
+     - 15-feed.rst
+   * - ``views-13-1``, ``views-12-m4``
+     - builds of ``r13-dev-1`` and ``r12-m4``
+     - views of 1.3 and 1.2, the read-backs of 1.3 (all pass) and the picture of 1.3
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 15-feed.rst
+   * - ``lock-13``
+     - dace65c
+     - ``--only lock`` on ``signoff/mdet_tile_feed.toml``: passes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 15-feed.rst
+   * - ``ci-19``
+     - dace65c, fresh clone, empty HOME
+     - ``.ci/run``: 20 of 20 steps pass, 35.5 minutes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 15-feed.rst
+   * - ``v1.3-signoff``
+     - dace65c, fresh clone, empty build
+     - ``make -j 2 signoff``: ``SIGNOFF OPEN``, 27 checks pass, ``mutants`` open, ``lock`` not applicable there; own checks pass; its figures equal those of ``v1.3-signoff-m5``
+     - +10.6
+     - 0
+     - +8.4 FF
+     - 760 tracks (global route)
+     - 0 outside the stock list (88 windows); LVS passes
+     - 14,356
+     - 15-feed.rst
+   * - ``drc-13-s1``, ``drc-13-s2``
+     - build of ``r13-dev-1``
+     - DRC draws of seeds 1 and 2 on the 1.3 layout
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 outside the stock list in each
+     - \-
+     - 15-feed.rst
+   * - ``v1.3-signoff-m5``
+     - ba8186b, fresh clone, empty build, replacement machine
+     - ``make -j 2 signoff``: ``SIGNOFF OPEN``, 28 checks pass, ``mutants`` open on its ``tool:`` row; own checks pass
+     - +10.6
+     - 0
+     - +8.4 FF
+     - 760 tracks (global route)
+     - 0 outside the stock list (88 windows); LVS passes
+     - 14,356
+     - 15-feed.rst
+   * - ``views-13-m5``
+     - build of ``v1.3-signoff-m5``
+     - views of 1.3 and their read-backs: all pass, the figures of ``views-13-1``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 15-feed.rst
+   * - ``drc-13-m5-s1`` to ``drc-13-m5-s14``
+     - build of ``v1.3-signoff-m5``
+     - DRC draws of seeds 1 to 14 on the 1.3 layout
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 outside the stock list in each; 325 of 440 windows with seed 0
+     - \-
+     - 15-feed.rst

@@ -44,3 +44,18 @@ mdet_tile_repairs,setup_slack_ns,0.009728
 mdet_tile_repairs,synth_cells,95208
 mdet_tile_repairs,timed_endpoints,50186
 mdet_tile_repairs,wire_length_um,818053
+mdet_tile_feed,bench_mmse_block_cycles,255
+mdet_tile_feed,bench_pivot_cycles,17
+mdet_tile_feed,cell_area_um2,14356.1
+mdet_tile_feed,core_area_um2,39521.8
+mdet_tile_feed,die_area_um2,40600.3
+mdet_tile_feed,excepted_endpoints,444
+mdet_tile_feed,exceptions,12
+mdet_tile_feed,hold_slack_ns,0.008361
+mdet_tile_feed,max_delays_ns,11.25
+mdet_tile_feed,period_ns,1.25
+mdet_tile_feed,power_mw,60.4123
+mdet_tile_feed,setup_slack_ns,0.010639
+mdet_tile_feed,synth_cells,95067
+mdet_tile_feed,timed_endpoints,50186
+mdet_tile_feed,wire_length_um,813243
