@@ -3,6 +3,26 @@ Integration notes
 
 The tile ``mdet_tile`` is one flat hard block with its own clock trees, power grid and thirteen SRAM macros. The modem places four copies in a row in the strip between the channel estimator to the north and the LDPC decoder to the south. Each copy takes its matrices and vectors on the north edge, returns LLRs on the south edge, and is configured over APB on the west edge. Port behaviour is defined in the interface document, and the floorplan and power grid in the specification's sections of those names.
 
+Release 1.3 mends one fault of the sequencer (run record "Release 1.3: reciprocal requests during a pivot"): a program whose STORED jumps straight to a PIVOT now gives its block's packet instead of holding the sequencer. It is a new layout of the mended RTL inside the outline of 1.2, with every signal pin where 1.1 and 1.2 have it, followed by the threshold-voltage swap. For a parent the outline, pins and port behaviour stay those of 1.2; the clock trees are new, so the timing models differ, and the mean clock arrival at the registers at SS is 417.1 ps on ``clk`` (409.4 ps in 1.2) and 414.1 ps on ``pclk`` (413.2 ps), which the port delays of the constraints carry. The views of 1.3 come from ``make views-1.3`` (under ``build/mdet_tile_1.3/views``), each corner's timing model and constraints in a session of its own. Of the views of 1.3 against those of 1.2, built in runs ``views-13-1`` and ``views-12-m4``:
+
+.. list-table:: Views of release 1.3 against release 1.2 (runs ``views-13-1`` and ``views-12-m4``)
+   :header-rows: 1
+
+   * - View
+     - Against 1.2
+     - Why
+   * - abstract (LEF)
+     - equal byte for byte
+     - the same outline, pins, supply straps and obstructions
+   * - constraints, four SDCs
+     - differ in the clock arrivals and in every port delay that contains them
+     - the clock trees are new
+   * - netlist, timing models, parasitics, layout (GDS)
+     - differ
+     - the RTL, the placement and the wiring are new
+
+Every read-back of the views of 1.3 passes; read with its own netlist and SPEF at FF, the mission-mode SDC gives a worst setup slack of 343.7 ps against the swap stage's 340.2 ps, within the 5 ps tolerance. Run ``views-13-m5`` wrote the views again from the build of the release run ``v1.3-signoff-m5``, with the same read-back figures and clock arrivals.
+
 Release 1.2 repairs seven faults of the RTL (run record "Release 1.2: functional repairs") and is a new layout of the repaired RTL inside the outline of 1.1, with every signal pin where 1.1 has it, followed by the threshold-voltage swap of 1.1. For a parent three things change. The handshake outputs ``h_axis_tready``, ``y_axis_tready``, ``llr_axis_tvalid``, ``apb_pready`` and ``apb_pslverr`` are now low from the first cycle of their domain's internal reset, each the AND of its register with the output of that domain's reset synchroniser, so their output arcs start at either register. The clock trees are new, and the mean clock arrival at the registers rose from 378.2 to 409.4 ps on ``clk`` and from 357.3 to 413.2 ps on ``pclk`` at SS, which the port delays of the constraints carry. The views of 1.2 come from ``make views-1.2`` (under ``build/mdet_tile_1.2/views``); of the views of 1.2 against those of 1.1, built in runs ``views-12-1`` and ``views-11-m3`` from layouts equal byte for byte to those of the builds of ``v1.2-signoff`` and ``v1.1-head-m2``:
 
 .. list-table:: Views of release 1.2 against release 1.1 (runs ``views-12-1`` and ``views-11-m3``)
@@ -21,7 +41,7 @@ Release 1.2 repairs seven faults of the RTL (run record "Release 1.2: functional
      - differ
      - the RTL, the placement and the wiring are new
 
-Every read-back of the views of 1.2 passes but one. Read with its own netlist and SPEF at FF, the mission-mode SDC gives a worst setup slack of 343.1 ps, where the swap stage's report gives 329.9 ps and sign-off 337.6 ps, so the read-back misses its 5 ps tolerance against the flow's figure (an open item in ``signoff/pending``). That path is a scan input of an APB read-data register, with more than a quarter of the period to spare. The tables below keep the figures of 1.0 and 1.1, and are not measured again for 1.2 unless a row says so.
+Every read-back of the views of 1.2 passes but one. Read with its own netlist and SPEF at FF, the mission-mode SDC gives a worst setup slack of 343.1 ps, where the swap stage's report gives 329.9 ps and sign-off 337.6 ps, so the read-back misses its 5 ps tolerance against the flow's figure (an open item in ``signoff/pending``). That path is a scan input of an APB read-data register, with more than a quarter of the period to spare. The tables below keep the figures of 1.0 and 1.1, and are not measured again for 1.2 or 1.3 unless a row says so.
 
 Release 1.1 is the same tile with lower leakage: a threshold-voltage swap on the routed database of 1.0 moved 31,604 logic cells to slower flavours of the same footprint (run record "Release 1.1: leakage recovery by threshold-voltage swap"). The outline, pins, constraints and clock arrivals that a parent sees did not change; the timing models did, where swapped cells lie on the paths of ports. ``make views`` now writes the views from the swap stage; of the views of 1.1 against those of 1.0, both built in run ``views-leak-1``:
 
