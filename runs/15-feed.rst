@@ -96,6 +96,8 @@ Release run
      - ``signoff run signoff/mdet_tile_feed.toml --only drc --seed N -j 2`` for seeds 1 to 14 on the build of ``v1.3-signoff-m5``, three or four at a time; seeds 1 and 2 again, since the folders of ``drc-13-s1`` and ``drc-13-s2`` went with the first machine
      - each passes, with no marker outside the rules that stock blocks break too, in 1,531 to 1,824 s; with seed 0 of ``v1.3-signoff-m5`` they drew 325 of the 440 windows (``scripts/drc_windows.py`` with the swap stage's DEF and the two macro LEFs), and the 115 left lie 67 of them at least half under the macros and hold 1,845 logic cells in all, at most 242 in one window
 
+After the tag, ``ci-20`` ran ``.ci/run`` on a fresh clone of 10646eb (``v1.3``) with an empty HOME: 20 of 20 steps pass in 21 minutes, and the function checks of 1.3 keep the mutant check open on its pending row.
+
 SHA-256 of the products of ``v1.3-signoff-m5`` (``sha256sum`` in ``build/mdet_tile_1.3``), for later comparison::
 
    7c6aa0e90da3c0370044da204c424809b7816a755e1499c324c16ff67d166b78  synth.v

@@ -766,3 +766,13 @@ Each row is a run that reached a stage and decided something. Setup figures are 
      - 0 outside the stock list in each; 325 of 440 windows with seed 0
      - \-
      - 15-feed.rst
+   * - ``ci-20``
+     - 10646eb (``v1.3``), fresh clone, empty HOME
+     - ``.ci/run``: 20 of 20 steps pass, 21 minutes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 15-feed.rst
