@@ -657,7 +657,7 @@ Each row is a run that reached a stage and decided something. Setup figures are 
      - \-
      - 14-repairs.rst
    * - ``feed-sim-1``
-     - copy of the RTL and bench of 1.2, and the mended RTL
+     - scratch copies of the RTL and bench of 1.2 with the new case, and of the mended RTL, ahead of 8e2a830
      - the simulator: ``program_words`` fails on 1.2 and passes on 1.3; ``workload``, ``registers``, ``requests``, ``resets`` and ``sic`` pass on 1.3
      - \-
      - \-
